@@ -79,10 +79,26 @@ for group in AO INVBUF OA SEQ SIMPLE; do
   done
 done
 cat "${kinds[@]}" | sort -u > "$out/kinds.txt"
-awk '$1 == "cell" && $2 != "ICGx1_ASAP7_75t_L" { print $2 }' "$out/kinds.txt" > "$out/cells.txt"
+awk '$1 == "cell" && $2 !~ /^ICG/ { print $2 }' "$out/kinds.txt" > "$out/cells.txt"
+# Every clock gate of the kit behaves as ICGx1 does: a latch on the low phase of CLK that holds ENA | SE,
+# ANDed with CLK. Repair may size a gate up (ICGx8DC, say), so each size in the netlist gets the ICGx1
+# model under its own name, once its Liberty declares the same pre-control latch and the same four pins.
 if grep -q '^cell ICG' "$out/kinds.txt"; then
-  grep '^cell ICG' "$out/kinds.txt" | grep -qv ICGx1_ASAP7_75t_L && fail "a clock gate other than ICGx1_ASAP7_75t_L has no model"
-  sources+=(tb/cells/ICGx1_ASAP7_75t_L.sv)
+  : > "$out/clock_gates.v"
+  for gate in $(awk '$1 == "cell" && $2 ~ /^ICG/ { print $2 }' "$out/kinds.txt"); do
+    definition=$(cat "${liberty[@]}" 2>/dev/null | awk -v name="$gate" '
+      $0 ~ "cell \\(" name "\\)" { inside = 1; next }
+      inside && /^  cell \(/ { exit }
+      inside { print }')
+    [ -n "$definition" ] || fail "clock gate $gate is in no Liberty file"
+    grep -q 'clock_gating_integrated_cell : latch_posedge_precontrol;' <<< "$definition" \
+      || fail "clock gate $gate is no pre-control latch gate, and the ICGx1 model does not serve it"
+    for pin in CLK ENA SE GCLK; do
+      grep -q "pin ($pin)" <<< "$definition" || fail "clock gate $gate has no pin $pin"
+    done
+    sed "s/^module ICGx1_ASAP7_75t_L /module $gate /" tb/cells/ICGx1_ASAP7_75t_L.sv >> "$out/clock_gates.v"
+  done
+  sources+=("$out/clock_gates.v")
 fi
 timeout 300 tclsh scripts/scan/cell_models.tcl "$out/cells.v" "$out/cells.txt" "${liberty[@]}" > "$out/cells.log" 2>&1 \
   || fail "cell models could not be made: $(tail -n 1 "$out/cells.log")"
