@@ -52,11 +52,14 @@ set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
 
 # The core reset is asserted and released without a clock and enters only the first flop of the
 # top's two-flop reset synchronizer, so it gets a bound of one core period and no hold check.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+# The bound ends at register data pins: the reset stages' test-mode selects also take the port, and
+# with test_mode held low the timer would otherwise end the path at the select's disabled input and
+# bound it there (an internal path endpoint that no flop captures in this mode).
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports rst_n]
 
 # The ring reset is handled the same way, with one ring period as its bound.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # clk and ring_clk are asynchronous. Every crossing goes through a two-flop synchronizer or

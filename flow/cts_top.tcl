@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/timing_figures.tcl
+source $flow_dir/trunk_rc.tcl
 open_stage $level_dir/placed.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -81,10 +82,6 @@ proc clock_net { name } {
   return $net
 }
 
-proc pin_centre { term } {
-  set box [$term getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
 
 # fixed cells that clock buffers must avoid
 set fixed_boxes {}
@@ -302,81 +299,32 @@ set tree_nets [lmap net [concat $tap_nets $gated_nets [list $ring_tap_net]] { $n
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $tap_cell -buf_list [list $tap_cell] -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
-# trunk wire parasitics
-# Every trunk net is wired as a star from its driver, horizontal runs on M6 and vertical runs on M7, each
-# at half the layer's resistance for its double width. Each net gets a pi model and an Elmore delay to
-# every load, in place of the placement estimate, at every corner.
-proc annotate_trunk { } {
-  set tech [ord::get_db_tech]
-  set horizontal [$tech findLayer M6]
-  set vertical [$tech findLayer M7]
-  foreach scene_name [get_scenes] {
-    set scene [sta::find_scene $scene_name]
-    sta::set_cmd_scene $scene
-    set r_h [expr { [est::layer_resistance $horizontal $scene] * 1e-9 / 2 }]
-    set r_v [expr { [est::layer_resistance $vertical $scene] * 1e-9 / 2 }]
-    set c_h [expr { [est::layer_capacitance $horizontal $scene] * 1e9 }]
-    set c_v [expr { [est::layer_capacitance $vertical $scene] * 1e9 }]
-    foreach net $::trunk_nets {
-      set driver [$net getFirstOutput]
-      set driver_pin [get_pins [$driver getName /]]
-      lassign [pin_centre $driver] driver_x driver_y
-      set total_c 0.0
-      set weighted_r 0.0
-      set loads {}
-      foreach term [$net getITerms] {
-        if { [$term isOutputSignal] } {
-          continue
-        }
-        lassign [pin_centre $term] x y
-        set length_h [expr { abs($x - $driver_x) / $::dbu }]
-        set length_v [expr { abs($y - $driver_y) / $::dbu }]
-        set r [expr { $r_h * $length_h + $r_v * $length_v }]
-        set c [expr { $c_h * $length_h + $c_v * $length_v }]
-        set pin [get_pins [$term getName /]]
-        set pin_c [expr { [[$pin liberty_port] capacitance $scene max] * 1e15 }]
-        set total_c [expr { $total_c + $c }]
-        set weighted_r [expr { $weighted_r + $r * $c }]
-        lappend loads [list $pin [expr { $r * ($c / 2 + $pin_c) }]]
-      }
-      set r_pi [expr { max(12.0 / 25 * $weighted_r / max($total_c, 1e-6), 1e-6) }]
-      sta::set_pi_model $driver_pin [expr { max(5.0 / 6 * $total_c, 1e-6) }] $r_pi [expr { max($total_c / 6, 1e-6) }]
-      foreach load $loads {
-        lassign $load pin elmore
-        sta::set_elmore $driver_pin $pin [expr { max($elmore, 1e-6) }]
-      }
-    }
-  }
-  sta::set_cmd_scene [sta::find_scene [lindex [get_scenes] 0]]
-}
-
 proc estimate_clock_wires { } {
   estimate_parasitics -placement
   annotate_trunk
 }
 
 # partition flop arrival from its clock pin
-# The partition's timing view gives the earliest and latest insertion from its clock pin to its flops.
-# A view written before the partition's tree has no earliest figure, and the top cannot be balanced to it.
+# The partition's hand-off views come with the earliest, mean and latest clock arrival at its flops,
+# measured from its clock pin on the routed and extracted partition, one corner a session. The view's
+# own clock tree arcs also count the clock gates and the macros, which the memories' taps clock early,
+# so they would widen the range that the top balances to.
 proc partition_insertion { lib_corner } {
-  set file $::env(PARTITION_VIEWS)/spm_partition_[string tolower $lib_corner].lib
+  set file $::env(PARTITION_VIEWS)/spm_partition_[string tolower $lib_corner]_clock.txt
+  if { ![file exists $file] } {
+    error "no flop clock arrivals of the partition at $lib_corner: $file is missing"
+  }
   set stream [open $file]
   set text [read $stream]
   close $stream
-  if { ![regexp {pin\("clk"\)(.*?)pin\(} $text -> clock_pin] } {
-    error "no clk pin in $file"
+  if { ![regexp {^clock_min_ps ([0-9.]+) clock_mean_ps ([0-9.]+) clock_max_ps ([0-9.]+) flops ([0-9]+)\s*$} $text \
+         -> min mean max flops] } {
+    error "unparsed flop clock arrivals in $file: $text"
   }
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
-    if { ![regexp $pattern $clock_pin -> value] } {
-      error "no ${kind}_clock_tree_path on clk in $file"
-    }
-    set $kind $value
+  if { $min <= 0.0 || $flops == 0 } {
+    error "the partition's flops have no clock tree in $file (earliest $min ps, $flops flops)"
   }
-  if { $min <= 0.0 } {
-    error "the partition view $file has no clock tree (earliest insertion $min ps)"
-  }
-  return [list $min $max]
+  return [list $min $mean $max]
 }
 
 proc mean { values } {
@@ -396,11 +344,10 @@ proc tile_arrivals { terms corner } {
 
 # balance the top registers to the partitions' flops
 # The target is the partitions' mean flop arrival at the slow corner: their clock pins' mean arrival
-# plus the middle of the view's insertion range. Each tile is delayed by whole delay buffers until its
+# plus the mean insertion of the partition's flops. Each tile is delayed by whole delay buffers until its
 # mean arrival is within half a buffer of the target.
 set delay_cell BUFx4_ASAP7_75t_L
-lassign [partition_insertion SS] insertion_min insertion_max
-set insertion [expr { ($insertion_min + $insertion_max) / 2 }]
+lassign [partition_insertion SS] insertion_min insertion insertion_max
 estimate_clock_wires
 set pin_arrivals [lmap term $partitions { pin_clock_arrival [$term getName /] slow }]
 set target [expr { [mean $pin_arrivals] + $insertion }]
@@ -458,18 +405,18 @@ proc ring_arrival { term corner } {
 }
 
 # clock arrivals of both levels
-# The partitions' flops are estimated from their clock pins and the view's insertion range.
+# The partitions' flops are estimated from their clock pins and the insertion range of the partition's flops.
 proc write_clock_report { file } {
   set stream [open $file w]
   foreach corner $::corners lib_corner {SS FF} {
-    lassign [partition_insertion $lib_corner] earliest latest
+    lassign [partition_insertion $lib_corner] earliest - latest
     set pins [lmap term $::partitions { pin_clock_arrival [$term getName /] $corner }]
     set partition_low [expr { [tcl::mathfunc::min {*}$pins] + $earliest }]
     set partition_high [expr { [tcl::mathfunc::max {*}$pins] + $latest }]
     set top [tile_arrivals $::top_sinks $corner]
     set top_low [tcl::mathfunc::min {*}$top]
     set top_high [tcl::mathfunc::max {*}$top]
-    puts $stream [format "%s partition_pin_min_ps %.1f partition_pin_max_ps %.1f view_insertion_ps %.1f %.1f" \
+    puts $stream [format "%s partition_pin_min_ps %.1f partition_pin_max_ps %.1f flop_insertion_ps %.1f %.1f" \
       $corner [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $earliest $latest]
     puts $stream [format "%s partition_flops_ps %.1f %.1f top_flops_ps %.1f %.1f %.1f skew_ps %.1f insertion_ps %.1f" \
       $corner $partition_low $partition_high $top_low [mean $top] $top_high \

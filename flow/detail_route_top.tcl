@@ -34,7 +34,13 @@ global_connect
 check_placement -verbose
 
 # signal nets on M2 to M7, M8 and M9 left to the supply
-detailed_route -output_drc $reports/route_top_drc.rpt -verbose 1
+# A report after every pass lets a run be judged by its first passes. DRT_END_ITER bounds the passes for a
+# first pass through the later stages with the router's faults left in; the stage then fails on them as always.
+set end_iter {}
+if { [info exists ::env(DRT_END_ITER)] } {
+  set end_iter [list -droute_end_iter $::env(DRT_END_ITER)]
+}
+detailed_route -output_drc $reports/route_top_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_iter
 
 write_db $level_dir/7_2_route.odb
 

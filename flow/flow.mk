@@ -122,6 +122,8 @@ $(PARTITION_DIR)/final_views/spm_partition.lef: $(PARTITION_DIR)/final_views.has
 	$(call run_stage,spm_partition,flow/views.tcl,final_views,VIEWS_SOURCE=final)
 	$(call run_stage,spm_partition,flow/views.tcl,final_views_tt,VIEWS_SOURCE=final LIB_CORNER=TT)
 	$(call run_stage,spm_partition,flow/views.tcl,final_views_ff,VIEWS_SOURCE=final LIB_CORNER=FF)
+$(PARTITION_DIR)/final_views/spm_partition_ss_clock.txt: $(PARTITION_DIR)/final_views/spm_partition.lef
+	@test -s $@ || (echo "$@ was not written with the views"; exit 1)
 
 # partition stages after placement
 # From the tree on, both corners are loaded in one session, and each run is pinned to the first $(THREADS) cores.
@@ -254,7 +256,8 @@ FORCE:
 cts-top: $(TOP_DIR)/6_cts.odb
 
 $(TOP_DIR)/cts.hash: $(TOP_DIR)/placed.odb flow/setup.tcl flow/timing_figures.tcl flow/cts_top.tcl constraints/spm_top.func.sdc \
-                     $(SHARED_CONSTRAINTS) $(PARTITION_DIR)/final_views/spm_partition.lef FORCE
+                     flow/trunk_rc.tcl flow/cts_shift.tcl constraints/spm_top.shift.sdc $(SHARED_CONSTRAINTS) \
+                     $(PARTITION_DIR)/final_views/spm_partition.lef $(PARTITION_DIR)/final_views/spm_partition_ss_clock.txt FORCE
 	$(call write_stamp)
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/cts.hash
 	@mkdir -p $(TOP_DIR)/logs
@@ -262,6 +265,11 @@ $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/cts.hash
 	@CORNERS='slow fast' LEVEL=spm_top LEVEL_DIR=$(TOP_DIR) FLOW_SDC=constraints/spm_top.func.sdc FLOW_HOME=$(FLOW_HOME) \
 	  PARTITION_VIEWS=$(HANDOFF_VIEWS) taskset -c 0-$$(( $(THREADS) - 1 )) $(OPENROAD) flow/cts_top.tcl \
 	  > $(TOP_DIR)/logs/cts_top.log 2>&1 || (grep -v 'STA-1111\|STA-1140\|STA-1212' $(TOP_DIR)/logs/cts_top.log | tail -5; exit 1)
+	@echo "spm_top: flow/cts_shift.tcl at both corners"
+	@CORNERS='slow fast' LEVEL=spm_top LEVEL_DIR=$(TOP_DIR) FLOW_SDC=constraints/spm_top.func.sdc \
+	  SHIFT_SDC=constraints/spm_top.shift.sdc FLOW_HOME=$(FLOW_HOME) PARTITION_VIEWS=$(HANDOFF_VIEWS) \
+	  $(PINNED) $(OPENROAD) flow/cts_shift.tcl > $(TOP_DIR)/logs/cts_shift.log 2>&1 \
+	  || (grep -v 'STA-1111\|STA-1140\|STA-1212' $(TOP_DIR)/logs/cts_shift.log | tail -5; exit 1)
 
 # top stages after the tree, at both corners and pinned like the partition's
 TOP_ROUTE_INPUTS = flow/setup.tcl flow/timing_figures.tcl constraints/spm_top.func.sdc $(SHARED_CONSTRAINTS) \

@@ -42,3 +42,34 @@ write_timing_model -library_name spm_partition_$corner -cell_name spm_partition 
 if { $lib_corner eq "SS" } {
   write_abstract_lef -bloat_occupied_layers $views/spm_partition.lef
 }
+
+# clock arrival at the partition's flops from its clock pin, which the top balances its own flops to
+# The view's clock tree arcs also count clock gates and macros. Hand-off views only: the planning
+# views come from a database without a clock tree.
+if { $source eq "final" } {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set master [[$pin instance] cell]
+    if { [string match ICG* [$master name]] || [string match fake* [$master name]] } {
+      continue
+    }
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if { ![dict exists $arrivals clk] } {
+      continue
+    }
+    set by_corner [dict get $arrivals clk]
+    if { [dict size $by_corner] != 1 } {
+      error "[get_full_name $pin] has clock arrivals at [dict size $by_corner] corners in a one-corner session"
+    }
+    lappend times [sta::time_sta_ui [lindex [dict values $by_corner] 0]]
+  }
+  if { [llength $times] == 0 } {
+    error "no flop clock arrival at $lib_corner"
+  }
+  set stream [open $views/spm_partition_${corner}_clock.txt w]
+  puts $stream [format "clock_min_ps %.1f clock_mean_ps %.1f clock_max_ps %.1f flops %d" \
+    [tcl::mathfunc::min {*}$times] [expr { [tcl::mathop::+ {*}$times] / [llength $times] }] \
+    [tcl::mathfunc::max {*}$times] [llength $times]]
+  close $stream
+}
