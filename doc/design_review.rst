@@ -149,9 +149,11 @@ reasoning over the second revision after that review.
        was then run on the routed partition's hand-off views (run p11's
        database): partition pins at 328 ps, partition flops 483 to 587 ps,
        top flops 501 to 546 ps, block-wide skew 104 ps at SS (estimate, from
-       the views and the tree stage's wire estimate). Flat timing has run
-       only on placed netlists without a partition tree, not yet on routed
-       inputs.
+       the views and the tree stage's wire estimate, run t24). That range came
+       from the view's clock tree arcs, which count the clock gates and
+       macros; with the partition's flop arrivals that the hand-off views now
+       carry, the tree stage gives partition flops 521 to 584 ps, top flops
+       516 to 557 ps and block-wide skew 68 ps at SS (run t25).
    * - R12
      - serious
      - A 235 by 145 um partition holding 12,172 um2 of macros and about 3,400
@@ -180,10 +182,11 @@ reasoning over the second revision after that review.
        partition's own tree in run p08 reached its latest flop 342 ps after
        the pin; in SLVT (runs p10, p11) 277 ps after it, extracted, still over
        the 210 ps budget. The top's tree stage on the routed partition's views
-       gives 587 ps at the latest flop with its trunk estimated, and the
-       routed trunk of run t20 came 14 ps later than that estimate, so about
-       600 ps against 595 ps. Not closed until flat timing runs on routed
-       inputs of both levels.
+       gave 587 ps at the latest flop with its trunk estimated (run t24), and
+       584 ps once balanced to the partition's flops (run t25); with global
+       route's wires the partition pins come at 342 ps, which puts the latest
+       partition flop near 597 ps against 595 ps. Not closed until flat
+       timing runs on routed inputs of both levels.
    * - R15
      - minor
      - For pitches 1 to 4 the fold overlaps A[4:0], so the bijection argument
@@ -384,8 +387,12 @@ reasoning over the second revision after that review.
 The scan shift simulation ran through every chain of both levels of the first
 revision, so R10 is covered but for its shift-mode timing. The partition's
 first whole sign-off run (run p11) timed shift mode: 31 inputs of the ring node's synchronizers missed hold by up to 88 ps, where
-both clocks come from one source and the flow has not repaired hold. The shift
-has not been repeated on the second revision's routed netlists. R11
+both clocks come from one source and the flow has not repaired hold. The top's
+tree stage now repairs hold in shift mode after the tree (run t25: 15
+endpoints, 94 buffers); the partition's flow does so on a trial branch (run
+p13) but not yet in a committed run. The scan shift simulation passes through
+all 8 chains (4,709 flops) of the routed partition of run p11, and fails on
+its broken-chain case there. R11
 and R14 rest on the estimates of run t11, because the flat timing script has
 run only on placed netlists, where it failed as expected. The ECO bench run is
 not written yet, so R6 is not covered by a run so far.

@@ -622,10 +622,16 @@ average and 277 ps at the latest after detailed routing and extraction, with a
 spread of 62 ps at SS (run p11; it was 292 and 342 ps in LVT, run p08). Added
 to the routed trunk's 342 ps to the partition pins (run t20), the latest
 partition flop would stand near 620 ps, over the 595 ps limit. The top's
-tree stage, run on the routed partition's hand-off views, puts it at 587 ps
+tree stage, run on the routed partition's hand-off views, put it at 587 ps
 with the trunk's wires estimated, and block-wide skew at 104 ps against 100
-(run t24). The two trees have not been timed together flat yet. Flat timing has run only on placed netlists without a
-partition tree (run t11), where it failed as expected.
+(run t24), because it took the partition's range from the view's clock tree
+arcs, which count the early-tapped clock gates and macros (156 ps). The
+hand-off views now carry the clock arrival at the partition's flops from its
+pin (193 / 216 / 256 ps, earliest, mean and latest at SS, timed without a
+driving cell as the top sees it), and the top's flops are balanced to their
+mean: latest flop 584 ps and block-wide skew 68 ps at the tree stage, and the
+partition pins at 342 ps with global route's wires, which puts the latest
+partition flop near 597 ps (run t25).
 
 Spine
 -----
@@ -733,9 +739,9 @@ The top's own registers are split into tiles 80 um wide along the spine. Each
 tile has a tap buffer at the centre of its registers, fed from a tap driver
 beside the nearest column buffer, and a leaf tree of its own. Delay buffers
 ahead of each tap bring the tile's mean arrival at SS to the partitions' mean
-flop arrival, which is the partition pin arrival plus the middle of the
-partition view's insertion range, because block-wide skew counts every flop of
-both levels. Port budgets count from the mean clock arrival, so the port
+flop arrival, which is the partition pin arrival plus the mean arrival at the
+partition's flops that its hand-off views give, because block-wide skew counts
+every flop of both levels. Port budgets count from the mean clock arrival, so the port
 registers are kept near it. Setup and hold are then repaired at both corners.
 
 ``ring_clk`` gets a trunk and branches of the same form to the partitions'
