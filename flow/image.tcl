@@ -21,8 +21,9 @@ gui::show {
     gui::set_display_controls "Instances/Physical/*" visible false
   }
 
-  # At the top a cell is smaller than a pixel, so the picture shows placement density instead.
-  if { [file tail $::env(LEVEL_DIR)] eq "spm_top" } {
+  # At the top a cell is smaller than a pixel, so the placed picture shows placement density instead; the
+  # routed one shows the wires.
+  if { [file tail $::env(LEVEL_DIR)] eq "spm_top" && $stage eq "placed" } {
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Heat Maps/Placement Density" visible true
     gui::set_heatmap Placement GridX 5
