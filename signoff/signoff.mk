@@ -95,7 +95,8 @@ signoff-top: signoff-partition gds-top
 	signoff run signoff/spm_top.toml -j $(THREADS)
 	scripts/run_check.sh check_vt_share spm_top $(BUILD)/spm_top/final.odb
 	scripts/scan_shift_sim.sh spm_partition $(BUILD)/spm_partition/final.odb $(BUILD)/spm_partition/scan_chains.tsv
-	scripts/scan_shift_sim.sh spm_top $(BUILD)/spm_top/final.odb $(BUILD)/spm_top/scan_chains.tsv
+	PARTITION_DATABASE=$(BUILD)/spm_partition/final.odb PARTITION_CHAINS=$(BUILD)/spm_partition/scan_chains.tsv \
+	  scripts/scan_shift_sim.sh spm_top $(BUILD)/spm_top/final.odb $(BUILD)/spm_top/scan_chains.tsv
 	scripts/four_state_sim.sh
 	$(MAKE) --no-print-directory flat-timing
 
