@@ -66,7 +66,18 @@ Repair on the routed wires, tried alone
 The estimate after the repair was -6.1 ps at one output. The detailed route of
 the 764 changed nets had reached 10% of its first pass with no fault after
 five minutes when it was stopped for memory (17 GB beside two other routes).
-Its extracted figures are not known yet.
+Started again alone on one thread, the same route counted faults by the
+hundred thousand::
+
+   Completing 10% with 0 violations.
+   ...
+   Completing 50% with 634753 violations.
+
+and was stopped. The database had 3,561 faults before the repair, so the
+stage's route undoes far more than the 764 nets it was given; the cause has
+not been found (candidates: the fill removed and placed again around routed
+wires, and the router's handling of wires kept from the earlier route). The
+stage is not usable as written, and no extracted figure came from it.
 
 Next
 ----
