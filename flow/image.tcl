@@ -16,9 +16,10 @@ gui::show {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
 
-  # On a routed database the fill cells would cover the wires.
+  # On a routed database the fill cells would cover the wires, which are drawn with their shape types.
   if { $stage ne "placed" } {
     gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Shape Types/*" visible true
   }
 
   # At the top a cell is smaller than a pixel, so the placed picture shows placement density instead; the
@@ -29,8 +30,14 @@ gui::show {
     gui::set_heatmap Placement GridX 5
     gui::set_heatmap Placement GridY 5
   }
-  gui::fit
-  save_image -width 1600 $::env(LEVEL_DIR)/reports/$stage.png
+  # IMAGE_AREA, "x0 y0 x1 y1" in um, draws one window of the die; at the top the whole die is too large for
+  # its wires to show.
+  if { [info exists ::env(IMAGE_AREA)] } {
+    save_image -area $::env(IMAGE_AREA) -width 1600 $::env(LEVEL_DIR)/reports/$stage.png
+  } else {
+    gui::fit
+    save_image -width 1600 $::env(LEVEL_DIR)/reports/$stage.png
+  }
 } false
 if { ![file exists $::env(LEVEL_DIR)/reports/$stage.png] } {
   error "no picture written"
