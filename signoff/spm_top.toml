@@ -68,6 +68,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains in the placed database"
 
+# scan outputs in functional mode
+# These come before the synchronisers, so that they take the chain ends first.
+[[crossing]]
+scheme = "other"
+from = ["u_partition_*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "chain 0 of each partition ends on its ring node's ring_clk flops and leaves the top through scan_out[8 + 8p]; scan_out carries nothing in functional operation (scan_en = 0), and in shift mode the tester drives clk and ring_clk from one source"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.write_request"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the top's chain 7 ends on the ring node's ring_clk flop write_request and leaves through scan_out[7]; scan_out carries nothing in functional operation (scan_en = 0), and in shift mode the tester drives clk and ring_clk from one source"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

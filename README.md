@@ -23,9 +23,17 @@ router, with its cells drawn and its wires, fill and supply hidden: eight data
 macros in four columns along the south edge, the state macros in the channels'
 north ends, and the port logic in the band along the spine edge to the north.
 The two bright patches at the mouths of the middle channels are the densest
-cells, where 78% of the router's remaining faults lie. The placed partition of
-run p05 is in `doc/images/partition_placed.png` and the top's placement density
-of run t07 in `doc/images/top_placed.png`.
+cells, where 78% of the router's remaining faults lie.
+
+![Routed top, the spine at the hub](doc/images/top_routed_spine.png)
+
+The second picture is a window of the routed top of run t26 (x 400 to 560 um,
+y 140 to 240 um): the spine between the two rows of partitions at the hub,
+drawn with its wires after one pass of the detailed router. The spine's
+horizontal buses fill its M2 and M4 from edge to edge, and 96% of that
+route's 54,657 faults lie in the spine. The placed partition of run p05 is in
+`doc/images/partition_placed.png` and the top's placement density of run t07
+in `doc/images/top_placed.png`.
 
 ## Targets and results
 
