@@ -29,3 +29,4 @@ t25_top_tree_reset_bound_and_shift_hold,spm_top,clock tree,-1.7,-1.7,9.6,,,36789
 p12_partition_whole_signoff_after_finish_fix,spm_partition,sign-off (whole) on the routed database of p11,-40.8,-3122.5,-22.0,0,3561,33469.9,
 p13_partition_padding_rc_scale_shift_hold,spm_partition,global route and first router pass (trial branch),-134.8,-570.2,9.2,0,19348,33469.9,
 t26_top_route_finish_gds,spm_top,detailed route (one pass) and extraction,-120.1,-676.2,-321.0,0,54657,367895.6,
+t27_top_signoff_flat_timing_scan_shift,spm_top,sign-off (stopped in drc) and flat timing,-130.7,-34934.0,-321.1,0,54657,367895.6,
