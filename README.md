@@ -42,6 +42,9 @@ in `doc/images/top_placed.png`.
 | Partition setup at SS, func, placed | WNS no worse than -47 ps (5% of 0.943 ns) | +1.4 ps worst slack, no failing endpoint | p09 |
 | Partition setup and hold after the tree, global route | setup 0 at sign-off, hold 0 | setup -16.2 ps (5 endpoints), hold +9.7 ps at FF | p10 |
 | Partition, routed in four passes and extracted (3,561 router faults left) | setup 0, hold 0 | setup -40.8 ps (230 endpoints), hold -19.8 ps at SS and -12.4 ps at FF (1 endpoint) | p11 |
+| Top after the tree | setup 0, hold 0 | setup -1.7 ps (1 endpoint), hold +9.6 ps at FF; shift-mode hold repaired (94 buffers) | t25 |
+| Top, one router pass (54,657 faults left) and extracted | setup 0, hold 0 | setup -120.1 ps (34 endpoints), hold -221.7 ps at SS and -321.1 ps at FF | t26, t27 |
+| Scan shift through the routed netlists | every chain intact | partition 8 chains, 4,709 flops; top 72 chains, 42,398 flops | p12, t27 |
 | Top setup at SS, func, placed | WNS no worse than -47 ps | +85.9 ps worst slack, no failing endpoint | t07 |
 | Top setup with globally routed wires | setup 0 at sign-off | +43.4 ps worst slack | t07 |
 | Throughput | at least 4,000 lines per 1,000 cycles | 4,000 | bench `workload` |
@@ -58,12 +61,12 @@ in `doc/images/top_placed.png`.
 | SLVT share | at most 32% | partition 28.0%, top 19.2% | p09, t07 |
 | Mutants | 26 of 30, 14 of 20 in control | partition 30 and 17, top 27 and 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% each | partition 99.4% and 98.4%, top 99.6% and 98.4% | `signoff --only coverage` |
-| Insertion delay | 595 ps from the corner pin, 350 ps in a partition | estimate about 600 ps (missed): 587 ps at the top's tree stage on the routed partition's views, and the routed trunk came 14 ps later than that stage's estimate in t20; partition tree 238 ps mean and 277 ps latest (extracted) | t24, t20, p11 |
-| Skew | 100 ps block-wide, 80 ps in a partition | partition flops' spread 62 ps (extracted, SS); block-wide 104 ps at the top's tree stage (estimate, missed) | p11, t24 |
-| Static IR drop | 1.0% partition, 2.0% top | not measured (no routed database) | |
+| Insertion delay | 595 ps from the corner pin, 350 ps in a partition | flat timing of both routed levels (missed): 718.9 ps to the latest flop at SS (partition pins at 387 to 397 ps, flops up to 322 ps behind them), 551.3 ps at FF; 584 ps at the top's tree stage (estimate) | t27, t25 |
+| Skew | 100 ps block-wide, 80 ps in a partition | flat timing (missed): block-wide 147.9 ps at SS and 129.1 ps at FF, 118 to 120 ps in each partition at SS; the partition alone spreads 62 ps (extracted, SS); block-wide 68 ps at the top's tree stage (estimate) | t27, p11, t25 |
+| Static IR drop | 1.0% partition, 2.0% top | partition passes; top 3.19% on VDD and 2.61% on VSS (missed) | p12, t27 |
 
 The table's figures come from the runs named, made between commits 0553d20
-and the commit that records run p11. Timing figures rest on the macros' typical-only timing views with
+and the commit that records run t27. Timing figures rest on the macros' typical-only timing views with
 a 10% derate and on wire estimates from placement or global route, so they are
 estimates until the routed sign-off runs.
 
@@ -75,20 +78,28 @@ commit 56cc1aa (see the specification's *RTL freeze*), the testbench (every
 run passes, mutants and coverage meet their bars at both levels and run in
 CI), constraints for both modes, placement of both levels within 5% of the
 period, global routing of both levels without overflow, the partition's clock
-tree in SLVT, a top clock tree stage, a four-state simulation after reset, and
-a flat timing script that fails on its bad inputs.
+tree in SLVT, a top clock tree stage with shift-mode hold repair, a
+four-state simulation after reset, a scan shift simulation that passes through
+every chain of both routed levels and fails on a broken one, and a flat timing
+script that fails on its bad inputs and has run on both routed levels.
 
-Open: the partition has been routed, extracted, streamed to GDS and given its
-first whole sign-off run (run p11), but its detailed route was stopped after
-four passes with 3,561 router faults, 78% of them in four 10 um squares at the
-mouths of the two middle channels, where the placement stage's band step
-piles the cells that it lifts out of the channels. That run failed routing,
-drc, lvs, slack, electrical and clocks, each listed in `signoff/pending` with
-its figure; the flow has no repair stage after detailed routing yet. The top
-has not been routed: its global route puts nearly half of the spine's M2 to
-use (runs t22, t23), and layer reserves there stop the global router
-(GRT-0229). The block-wide clock insertion is estimated at about 600 ps, over the
-595 ps limit, and the block-wide skew at 104 ps, over 100 ps (run t24). The partition's request and pop budgets rest on a
+Open: both levels have been routed, extracted, streamed to GDS and run through
+sign-off, but neither route is clean. The partition's detailed route was
+stopped after four passes with 3,561 router faults, 78% of them in four 10 um
+squares of the band where the port logic gathers (run p11); its whole sign-off
+run (run p12) passes 22 checks and leaves routing, drc, lvs, slack, clocks and
+electrical open, each in `signoff/pending` with its figure. The top got one
+router pass (run t26): 54,657 faults, 96% of them in the spine, whose M2 the
+global route fills to 47%. Its sign-off run (run t27) was stopped in drc,
+whose 757 windows would have taken about four hours; of the rest, crossings
+(since listed), electrical, slack, ir, lvs and clocks failed, and routing and
+drc stand in `signoff/pending` with the router's figures. Flat timing of both
+routed levels misses insertion (718.9 ps against 595), block-wide skew
+(147.9 ps against 100) and partition skew (120 ps against 80) at SS; the
+routed trunk reaches the partition pins 60 to 70 ps later than its estimate.
+The flow has no working repair stage after detailed routing: a trial (run p13)
+repaired the partition's extracted setup to an estimated -6.1 ps but its route
+of the changed nets failed. The partition's request and pop budgets rest on a
 spine delay of 0.35 ps/um, and the routed top measured 0.8 ps/um (run t06);
 the top still met them with routed wires (run t07). The DMA starvation guard
 is not made. The design is not signed off.
