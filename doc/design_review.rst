@@ -153,7 +153,10 @@ reasoning over the second revision after that review.
        from the view's clock tree arcs, which count the clock gates and
        macros; with the partition's flop arrivals that the hand-off views now
        carry, the tree stage gives partition flops 521 to 584 ps, top flops
-       516 to 557 ps and block-wide skew 68 ps at SS (run t25).
+       516 to 557 ps and block-wide skew 68 ps at SS (run t25). Flat timing
+       of both routed levels (run t27, one router pass at the top) measures
+       block-wide skew of 147.9 ps at SS and 129.1 ps at FF, and 118 to 120 ps
+       inside each partition at SS, all over their limits; not closed.
    * - R12
      - serious
      - A 235 by 145 um partition holding 12,172 um2 of macros and about 3,400
@@ -185,8 +188,9 @@ reasoning over the second revision after that review.
        gave 587 ps at the latest flop with its trunk estimated (run t24), and
        584 ps once balanced to the partition's flops (run t25); with global
        route's wires the partition pins come at 342 ps, which puts the latest
-       partition flop near 597 ps against 595 ps. Not closed until flat
-       timing runs on routed inputs of both levels.
+       partition flop near 597 ps against 595 ps. Flat timing of both routed
+       levels (run t27) puts the partition pins at 387 to 397 ps and the
+       latest flop at 718.9 ps at SS, against 595 ps; not closed.
    * - R15
      - minor
      - For pitches 1 to 4 the fold overlaps A[4:0], so the bijection argument
@@ -392,7 +396,9 @@ tree stage now repairs hold in shift mode after the tree (run t25: 15
 endpoints, 94 buffers); the partition's flow does so on a trial branch (run
 p13) but not yet in a committed run. The scan shift simulation passes through
 all 8 chains (4,709 flops) of the routed partition of run p11, and fails on
-its broken-chain case there. R11
-and R14 rest on the estimates of run t11, because the flat timing script has
-run only on placed netlists, where it failed as expected. The ECO bench run is
+its broken-chain case there, and through all 72 chains (42,398 flops) of the
+routed top (run t27). Shift-mode timing of the routed top misses hold at four
+ring reset pin flops behind ring_clk taps with 2.2 ns of slew (run t27). R11
+and R14 are measured by the flat timing script on both routed levels (run
+t27), which fails them. The ECO bench run is
 not written yet, so R6 is not covered by a run so far.

@@ -631,7 +631,11 @@ pin (193 / 216 / 256 ps, earliest, mean and latest at SS, timed without a
 driving cell as the top sees it), and the top's flops are balanced to their
 mean: latest flop 584 ps and block-wide skew 68 ps at the tree stage, and the
 partition pins at 342 ps with global route's wires, which puts the latest
-partition flop near 597 ps (run t25).
+partition flop near 597 ps (run t25). Flat timing of both routed levels, with
+the top after one router pass, puts the partition pins at 387 to 397 ps and
+the latest flop at 718.9 ps at SS, with block-wide skew of 147.9 ps and 118 to
+120 ps inside each partition, so the insertion and both skew limits are
+missed (run t27).
 
 Spine
 -----
