@@ -58,7 +58,7 @@ in `doc/images/top_placed.png`.
 | Partition utilization | 50% | 49.9% at the floorplan, 50.5% placed | p09 |
 | Partition outline | aspect about 1:1.6 | 229.986 x 145.530 um (1:1.58), core 225.666 x 141.210 um | p09 |
 | Top outline | two rows of four, channels at most 12 um | 963.360 x 381.888 um, channels 10.8 um, spine 80 um | t04 |
-| SLVT share | at most 32% | partition 28.0%, top 19.2% | p09, t07 |
+| SLVT share | at most 32% | routed: partition 26.4%, top 17.6% | p12, t26 |
 | Mutants | 26 of 30, 14 of 20 in control | partition 30 and 17, top 27 and 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% each | partition 99.4% and 98.4%, top 99.6% and 98.4% | `signoff --only coverage` |
 | Insertion delay | 595 ps from the corner pin, 350 ps in a partition | flat timing of both routed levels (missed): 718.9 ps to the latest flop at SS (partition pins at 387 to 397 ps, flops up to 322 ps behind them), 551.3 ps at FF; 584 ps at the top's tree stage (estimate) | t27, t25 |
