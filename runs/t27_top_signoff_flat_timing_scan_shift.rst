@@ -50,7 +50,9 @@ clocks          fail, 11 of 16   six ring_clk pins at 91 ps of slew at TT (limit
                                  port skew 0.70 ns in shift mode at four ring reset
                                  pin flops (limit 0.5 ns)
 drc             not finished     stopped at 91 of 757 windows
-routing         see below
+routing         fail, 4 of 47     run alone: 108,886 violations in 43 rule groups, led
+                                 by M2 shorts (19,440) and M2 and M4 end-of-line
+                                 keep-out (11,973 and 11,055), 33 minutes
 record          not reached
 =============== ================ ===================================================
 
