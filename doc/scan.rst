@@ -148,7 +148,9 @@ Shift simulation
 ``scripts/scan_shift_sim.sh LEVEL [DATABASE [CHAIN_FILE]]`` writes the netlist
 of the stitched database, models its standard cells from their Liberty
 functions, takes the macros from ``tb/macros`` and the clock gate from
-``tb/cells``, and simulates it in Icarus Verilog. With ``scan_en`` and
+``tb/cells`` (under its own name for every clock-gate size that repair chose,
+once the size's Liberty shows the same pre-control latch and pins), and
+simulates it in Icarus Verilog. With ``scan_en`` and
 ``test_mode`` at 1 and both clocks at 100 MHz in phase, a pseudo-random pattern
 of twice the longest chain plus 16 bits is shifted into every chain at once.
 Each bit must arrive at ``scan_out`` after exactly the chain's number of flops,
@@ -156,8 +158,9 @@ complemented when that number is odd. The last line is ``PASS`` or ``FAIL``,
 and the exit code follows it.
 
 At the top, the partition chains run through the partition's own stitched
-netlist (``PARTITION_DATABASE``, by default ``build/spm_partition/5_2_scan.odb``),
-so all 72 chains are shifted together.
+netlist (``PARTITION_DATABASE``, by default ``build/spm_partition/5_2_scan.odb``;
+``make signoff`` gives it the routed ``final.odb``), so all 72 chains are
+shifted together.
 
 A damage script from ``tests/cases`` is applied to the simulated copy of the
 database with ``DAMAGE=tests/cases/scan_broken_chain.tcl``.
@@ -188,7 +191,13 @@ Run                                        Result
 Shift, partition                           PASS, 8 chains, 1,040 shifts, 46 s
 Shift, top with eight partitions           PASS, 72 chains, 36,973 flops,
                                            1,074 shifts, 8 min
+Shift, routed partition (run p12)          PASS, 8 chains, 4,709 flops,
+                                           1,194 shifts, 112 s
+Shift, routed top with the routed          PASS, 72 chains, 42,398 flops,
+partition (run t27)                        1,198 shifts, 857 s
 Shift, ``scan_broken_chain.tcl``           FAIL on chain 3, every bit wrong
+Shift, ``scan_broken_chain.tcl`` on the    FAIL on chain 3, 1 of 8 chains
+routed partition
 Shift, ``scan_skipped_flop.tcl``           FAIL on chain 5, 264 of 530 bits
                                            wrong
 Four-state, ``spm_top``                    PASS, 14,280 samples, ports ready
@@ -199,10 +208,11 @@ Four-state, ``four_state_unreset_``        FAIL, 3,840 of 14,280 samples
 ========================================== ===================================
 
 The four-state results are from the second revision's RTL as committed with
-the hub's registered select index. The shift results are from the first
-revision's stitched databases. The shift simulation has not been run on the
-second revision, so chains that hold the reset synchronizers have not been
-shifted yet.
+the hub's registered select index. The first two shift results and the
+skipped-flop case are from the first revision's stitched databases; the routed
+results are of the second revision, whose chains hold the reset
+synchronizers. The broken-chain case follows a chain through the buffers and
+inverters that repair put on its nets, so that it breaks a routed netlist too.
 
 Capture mode, stuck-at coverage and shift timing are not judged by these
 scripts. Shift timing is part of sign-off in the ``shift`` mode.
