@@ -60,10 +60,17 @@ The two chain-end crossings are listed now under ``[[crossing]]`` with scheme
 ``other`` in functional mode, ahead of the synchronisers; ``--only
 crossings`` then passes 9 of 9 on the same database. The other misses stand
 in ``signoff/pending`` with these figures. The slew, hold, clock and port-skew
-misses of ``ring_clk`` share one cause still to be traced: the inputs of the
-cloned ring_clk taps at 2.2 ns of slew, on wires that hold router faults. The
-unbuffered input ports come from the timing repair, which may remove the
-port buffers (its unbuffer move).
+misses of ``ring_clk`` share one cause: the top's ring registers get one tap
+(``ring_clk_tap``, a BUFx12) on the westmost ring_clk column, but its 83 sinks
+include the ring reset pin flops beside every partition along the spine. The
+tree stage's database already holds three copies of that tap
+(``clone_1_ring_clk_tap`` to ``clone_3_ring_clk_tap``, at x = 245, 490 and
+648 um), all on the column's own net, so the column buffer at x = 5.7 um
+drives 640 um of wire and their inputs see 2.2 ns of slew. Which step of the
+tree stage made the copies is not yet traced. The ring reset pin flops need
+taps on their nearest ring_clk columns, as the clk tiles have. The unbuffered
+input ports come from the timing repair, which may remove the port buffers
+(its unbuffer move).
 
 Flat timing
 -----------
