@@ -92,8 +92,9 @@ electrical open, each in `signoff/pending` with its figure. The top got one
 router pass (run t26): 54,657 faults, 96% of them in the spine, whose M2 the
 global route fills to 47%. Its sign-off run (run t27) was stopped in drc,
 whose 757 windows would have taken about four hours; of the rest, crossings
-(since listed), electrical, slack, ir, lvs and clocks failed, and routing and
-drc stand in `signoff/pending` with the router's figures. Flat timing of both
+(since listed), electrical, slack, ir, lvs and clocks failed, routing (run
+alone) counted 108,886 violations, and drc was not measured; each stands in
+`signoff/pending` with its figure. Flat timing of both
 routed levels misses insertion (718.9 ps against 595), block-wide skew
 (147.9 ps against 100) and partition skew (120 ps against 80) at SS; the
 routed trunk reaches the partition pins 60 to 70 ps later than its estimate.
