@@ -12,6 +12,15 @@ set reports $level_dir/reports
 # average. The trunk is annotated apart below, because it runs on M6 and M7 at double width.
 set_wire_rc -clock -layer M5
 
+# port buffers
+# Sign-off wants a buffer behind every port. The top's scan ports ran straight to the partitions' scan pins,
+# and some address and ring inputs reached logic beside a buffer (80 and 17 ports in run t27), since the
+# timing repairs had removed buffers. The ports are buffered here, ahead of the tree, and every later repair
+# at the top keeps buffers (-skip_buffer_removal). Clock ports and the inputs held by case analysis are left
+# out by the command; those have their trees.
+buffer_ports -inputs -outputs
+detailed_placement
+
 proc microns { value } {
   return [expr { double($value) / $::dbu }]
 }
@@ -227,15 +236,45 @@ foreach net $trunk_nets {
 }
 
 # top ring registers
-# The ring node's registers sit at the west end of the spine and get one tap on the westmost column of
-# the ring clock, with a tree of their own.
-set ring_tap [place_clock_buffer ring_clk_tap BUFx12_ASAP7_75t_L [lindex $ring_column_x 0] [expr { $spine_y - 2 * $dbu }]]
-$ring_tap setPlacementStatus PLACED
-[$ring_tap findITerm A] connect [lindex $ring_column_nets 0]
-set ring_tap_net [clock_net ring_clk_tap]
-[$ring_tap findITerm Y] connect $ring_tap_net
+# The ring node's registers sit at the west end of the spine, and the ring reset stage of each partition
+# pair stands beside that pair's pins. Each register is tapped on its nearest ring clock column, with a
+# tree of its own below each tap. With one tap on the westmost column, the timing repair copied that tap
+# for the reset stages 240 to 640 um away and hung the copies on the column's net, whose slew then reached
+# 2.2 ns at their inputs (run t27).
+set ring_groups {}
 foreach term $ring_sinks {
-  $term connect $ring_tap_net
+  lassign [pin_centre $term] x y
+  set nearest 0
+  foreach column {1 2 3} {
+    if { abs($x - [lindex $ring_column_x $column]) < abs($x - [lindex $ring_column_x $nearest]) } {
+      set nearest $column
+    }
+  }
+  dict lappend ring_groups $nearest $term
+}
+set ring_tap_nets {}
+dict for {column terms} $ring_groups {
+  if { $column == 0 } {
+    # the ring node's tap beside the column buffer, as its registers spread west of it
+    set x [lindex $ring_column_x 0]
+    set y [expr { $spine_y - 2 * $dbu }]
+  } else {
+    set xs [lmap term $terms { lindex [pin_centre $term] 0 }]
+    set ys [lmap term $terms { lindex [pin_centre $term] 1 }]
+    set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+    set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  }
+  set ring_tap [place_clock_buffer ring_clk_tap_$column BUFx12_ASAP7_75t_L $x $y]
+  $ring_tap setPlacementStatus PLACED
+  [$ring_tap findITerm A] connect [lindex $ring_column_nets $column]
+  set ring_tap_net [clock_net ring_clk_tap_$column]
+  [$ring_tap findITerm Y] connect $ring_tap_net
+  foreach term $terms {
+    $term connect $ring_tap_net
+  }
+  lappend ring_tap_nets $ring_tap_net
+  puts [format "ring clock tap %d: %d registers at (%.1f, %.1f) um" $column [llength $terms] \
+    [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
 }
 
 # top registers tapped by tile
@@ -291,7 +330,7 @@ foreach term $top_sinks {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
-set tree_nets [lmap net [concat $tap_nets $gated_nets [list $ring_tap_net]] { $net getName }]
+set tree_nets [lmap net [concat $tap_nets $gated_nets $ring_tap_nets] { $net getName }]
 
 # leaf trees
 # Only the tap nets and gated branches are handed to the builder, so that the trunks and branches placed
@@ -447,7 +486,7 @@ write_timing_figures $reports/cts_top_before_repair.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
   -format full_clock_expanded -digits 1 > $reports/cts_top_hold_paths_before_repair.txt
 
-repair_timing -setup -repair_tns 0
+repair_timing -setup -repair_tns 0 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 check_placement -verbose

@@ -14,13 +14,16 @@ set dbu [$block getDbUnitsPerMicron]
 
 # outline from the partition's own outline
 # Two rows of four partitions stand around the spine, 10.8 um apart (at most 12 um) and 5.4 um in from the
-# die edge. The spine starts at 80 um and is sized again from the top's global-route congestion.
+# die edge. The spine started at 80 um and is sized from the top's global-route congestion: at 80 um the
+# routed guides of run t26 filled 74 to 86% of the M2 tracks and 70 to 82% of M4 and M6 over the 300 um
+# around the hub, where the detailed router left 54,657 faults after its first pass. 110 um brings the
+# hub to about 60% on each of the three east-west layers.
 set partition_master [$db findMaster spm_partition]
 set partition_width [expr { double([$partition_master getWidth]) / $dbu }]
 set partition_height [expr { double([$partition_master getHeight]) / $dbu }]
 set gap 10.8
 set edge 5.4
-set spine 80.0
+set spine 110.0
 if { [info exists ::env(SPINE_HEIGHT)] } {
   set spine $::env(SPINE_HEIGHT)
 }

@@ -64,7 +64,7 @@ proc repair_design_with_scan_nets { } {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 repair_design_with_scan_nets
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 # The setup repair left slew violations of up to 480 ps on data nets.
 repair_design_with_scan_nets

@@ -2,8 +2,9 @@
 # Each port's hub and response select are placed inside a fence of their own, so that the credit check,
 # the queue head and the issue logic end up next to each other, and the broadcast to either row end
 # crosses half the spine. The vector and DMA hubs stand just west of the middle and the matrix hubs just
-# east, each on the side of its own port stage. A fence is sized from its cells' area at 40% density over
-# the spine height less 5 um at each row, which leaves room for the repair buffers.
+# east, each on the side of its own port stage. A fence is sized from its cells' area at 30% density over
+# the spine height less 5 um at each row, which leaves room for the repair buffers. At 40% the hub's
+# 100 um were the densest part of the spine and held 60% of the detailed router's faults (run t26).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -57,7 +58,7 @@ set widths [lmap port $ports {
   if { ![dict exists $members $port] } {
     error "no cells of the $port hub"
   }
-  expr { round([dict get $areas $port] / 0.4 / ($fence_high - $fence_low)) }
+  expr { round([dict get $areas $port] / 0.3 / ($fence_high - $fence_low)) }
 }]
 set x [expr { $middle_x - [tcl::mathop::+ {*}$widths] / 2 }]
 foreach port $ports width $widths {

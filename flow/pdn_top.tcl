@@ -16,8 +16,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 3.0
+# The partitions draw their current through M7 and M8 to the M9 straps. In the sign-off run of t27 the drop
+# was 3.19% on VDD and 2.61% on VSS, worst at each partition's middle, where the solver puts its current on
+# the partition's M5 pins; there each M7 strap carried about 4 mA over up to 12 um to the M8 straps.
+# M7 straps at 5.4 um and M8 straps at 12.5 um halve both the share and the distance. M7 carries few
+# signals at the top (0.24% of its global-route capacity in run t26), and M8 none.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
