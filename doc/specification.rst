@@ -570,7 +570,9 @@ The top places the rows 10.8 um apart and 5.4 um in from the die edge, so the
 second revision's die is 4 x 229.986 + 3 x 10.8 + 2 x 5.4 = 963.1 um wide and
 2 x 145.530 + 80 + 2 x 5.4 = 381.9 um high, rounded up to 963.360 by 381.888
 um on the placement grid (run t04). That is close to the plan's 960 by 370 um.
-Its area becomes a goal at RTL freeze.
+The spine was then sized by the routed top (see *Floorplan*): at 110 um the die
+is 2 x 145.530 + 110 + 2 x 5.4 = 411.9 um high, 963.360 by 412.128 um on the
+grid, 397,027.6 um2 (run t29).
 
 Flops and scan
 --------------
@@ -679,9 +681,13 @@ Floorplan
 =========
 
 The top places two rows of four partitions 10.8 um apart, the south row R0 and
-the north row MX, around a spine of 80 um (run t04). The spine was to be sized
-by the top's global-route congestion, and at 80 um global route left no
-overflow (runs t05 and t06). The matrix port stages sit at the east end of the
+the north row MX, around a spine of 110 um. The spine was to be sized by the
+top's global-route congestion. At 80 um global route left no overflow (runs
+t04 to t06, t26), but the detailed router left 54,657 faults after its first
+pass, 96% of them in the spine and 60% in the 160 um around the hub, where the
+routed guides filled 86% of the M2 tracks, 82% of M4 and 79% of M6 (run t26,
+``scripts/guide_demand.py``). At 110 um the same measure reads 66%, 72% and 43%
+(run t29). The matrix port stages sit at the east end of the
 spine, the vector and DMA stages at the west end, and the hubs at the centre,
 between partitions 1 and 2 and between 5 and 6. Spine signals are routed on
 M2 to M7 with layers assigned by resistance, which puts the long request,
@@ -689,9 +695,10 @@ pop and return nets on M4 and M6 (run t05).
 
 Each port's hub and response select are placed during global placement inside
 a fence of their own. The fences span the spine height less 5 um at each row,
-are sized for 40% density and stand side by side at the die centre, west to
-east for the DMA, vector, matrix 0 and matrix 1 hubs (x = 433.4 to 530.0 um in
-run t04). They keep each credit check next to its queue head, so the broadcast
+are sized for 30% density and stand side by side at the die centre, west to
+east for the DMA, vector, matrix 0 and matrix 1 hubs (x = 436.0 to 527.4 um in
+run t29; 40% and x = 433.4 to 530.0 um at the 80 um spine of run t04). They
+keep each credit check next to its queue head, so the broadcast
 to either row end crosses half the spine (run t03). Each port stage has a fence
 at its own end of the spine beside its pins, the first port of an edge in the
 southern half and the second in the northern half (run t06). Placed there, the
@@ -749,10 +756,16 @@ every flop of both levels. Port budgets count from the mean clock arrival, so th
 registers are kept near it. Setup and hold are then repaired at both corners.
 
 ``ring_clk`` gets a trunk and branches of the same form to the partitions'
-ring clock pins, and the top node's registers one tap with a tree of their
-own. The tree builder, given ``ring_clk`` whole, had hung four partitions on one
-buffer with 2.7 ns of wire, and hold on the ring hops stood at -2,062 ps (run
-t10). The top's ring registers are not balanced to the partitions' ring flops
+ring clock pins. The top's ring registers are tapped from the nearest ring
+clock column, each tap with a tree of its own: the ring node's registers at the
+west end of the spine from the westmost column, and the ring reset stage of
+each partition pair from that pair's column (run t29). With one tap on the
+westmost column for all of them, a repair step of the tree stage copied the
+tap for the reset stages (the copies carry the resizer's clone names) and hung
+the copies on the column's net up to 640 um from its buffer, with 2.2 ns of
+slew at their inputs (run t27). The tree builder, given
+``ring_clk`` whole, had hung four partitions on one buffer with 2.7 ns of wire,
+and hold on the ring hops stood at -2,062 ps (run t10). The top's ring registers are not balanced to the partitions' ring flops
 (447 ps against pins at 329 ps at SS in run t10).
 
 In the partition the tree is built from BUFx12 cells with leaves of up to 20

@@ -114,11 +114,57 @@ puts -nonewline $spef_log
 set spef_misses [llength [regexp -all -inline -line {^Warning.*not found} $spef_log]]
 result [expr { $spef_misses == 0 }] spef_names "$spef_misses names in the SPEF files not found in the netlists"
 
-set report [capture { report_parasitic_annotation }]
-if { [regexp {Found (\d+) unannotated drivers} $report -> unannotated] } {
-  result [expr { $unannotated == 0 }] parasitics "$unannotated drivers without parasitics"
+# A driver whose net has no load has no wire to extract: the tree builder's dummy loads, the spare gates
+# and outputs that nothing reads. In run t27 all 1,267 unannotated drivers were of these kinds. Each driver
+# that the report lists is looked up, and only those with a load count against the item.
+# A port's net is found by its name, and a pin without a net gives NULL.
+proc net_of { object } {
+  if { [sta::object_type $object] eq "Port" } {
+    return [get_nets -quiet [get_full_name $object]]
+  }
+  return [get_nets -quiet -of_objects $object]
+}
+proc has_load { object } {
+  set net [net_of $object]
+  if { $net eq "" || $net eq "NULL" } {
+    return 0
+  }
+  return [expr { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 || \
+    [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0 }]
+}
+set report [capture { report_parasitic_annotation -report_unannotated }]
+set counts [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $report]
+if { [llength $counts] != 4 } {
+  result 0 parasitics "report_parasitic_annotation gave no count of unannotated and partially annotated drivers"
 } else {
-  result 0 parasitics "report_parasitic_annotation gave no count of unannotated drivers"
+  set reported [expr { [lindex $counts 1] + [lindex $counts 3] }]
+  set listed 0
+  set loaded 0
+  set unknown {}
+  # Drivers stand one space in, and the unannotated loads of a partially annotated driver two spaces in.
+  # A driver is a cell's pin or an input port.
+  foreach line [split $report \n] {
+    if { ![regexp {^ (\S.*)$} $line -> name] } {
+      continue
+    }
+    incr listed
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      set pin [get_ports -quiet $name]
+    }
+    if { $pin eq "" } {
+      lappend unknown $name
+    } elseif { [has_load $pin] } {
+      incr loaded
+    }
+  }
+  if { $listed != $reported || [llength $unknown] > 0 } {
+    result 0 parasitics "$reported drivers without full parasitics reported, $listed listed, [llength $unknown] not found\
+      ([lrange $unknown 0 2])"
+  } else {
+    result [expr { $loaded == 0 }] parasitics \
+      "$loaded drivers with loads lack parasitics ($reported drivers lack them, [expr { $reported - $loaded }] with no load)"
+  }
 }
 
 # constraints with the clocks propagated
