@@ -30,3 +30,4 @@ p12_partition_whole_signoff_after_finish_fix,spm_partition,sign-off (whole) on t
 p13_partition_padding_rc_scale_shift_hold,spm_partition,global route and first router pass (trial branch),-134.8,-570.2,9.2,0,19348,33469.9,
 t26_top_route_finish_gds,spm_top,detailed route (one pass) and extraction,-120.1,-676.2,-321.0,0,54657,367895.6,
 t27_top_signoff_flat_timing_scan_shift,spm_top,sign-off (stopped in drc) and flat timing,-130.7,-34934.0,-321.1,0,54657,367895.6,
+t28_top_whole_signoff,spm_top,sign-off (whole) on the routed database of t26,-120.1,-676.2,-321.1,0,27334,367895.6,
