@@ -189,7 +189,10 @@ foreach {delay name} {max setup min hold} {
 
 # clock arrival at every flop of both levels
 # Each flop's arrival is the middle of its early and late latency, as the specification's skew and
-# insertion figures are measured. Clock gates and memories are left out.
+# insertion figures are measured. Clock gates and memories are left out, and so are the scan lockup
+# latches (DLLx1, open while clk is low): their active edge is clk's falling edge, which reached them
+# 57 ps after the latest flop's rising edge in run t27 and made the 118 to 120 ps that the partitions
+# seemed to spread. Their arrivals are printed apart.
 set skip [lmap cell [get_lib_cells -quiet {*/ICG* */fakeram* */fakeregfile*}] { get_name $cell }]
 set latencies [::clock_arrival::latencies $skip]
 if { ![dict exists $latencies clk] } {
@@ -197,15 +200,25 @@ if { ![dict exists $latencies clk] } {
   finish
 }
 set arrivals {}
+set latch_times {}
 dict for {pin corners} [dict get $latencies clk] {
   set values [dict values $corners]
   if { [llength $values] != 1 || ![string is double -strict [lindex $values 0]] } {
     result 0 clock "arrival at [get_full_name $pin] is '$values'"
     continue
   }
+  set time [sta::time_sta_ui [lindex $values 0]]
+  if { [string match DLL* [[[$pin instance] cell] name]] } {
+    lappend latch_times $time
+    continue
+  }
   set owner top
   regexp {^(u_partition_[0-7])/} [get_full_name $pin] -> owner
-  dict lappend arrivals $owner [sta::time_sta_ui [lindex $values 0]]
+  dict lappend arrivals $owner $time
+}
+if { [llength $latch_times] > 0 } {
+  puts [format "NOTE  latches: %d lockup latches on clk, %.1f to %.1f ps from the clk pin, not counted below" \
+    [llength $latch_times] [tcl::mathfunc::min {*}$latch_times] [tcl::mathfunc::max {*}$latch_times]]
 }
 set all [concat {*}[dict values $arrivals]]
 set earliest [tcl::mathfunc::min {*}$all]
