@@ -154,9 +154,13 @@ reasoning over the second revision after that review.
        macros; with the partition's flop arrivals that the hand-off views now
        carry, the tree stage gives partition flops 521 to 584 ps, top flops
        516 to 557 ps and block-wide skew 68 ps at SS (run t25). Flat timing
-       of both routed levels (run t27, one router pass at the top) measures
-       block-wide skew of 147.9 ps at SS and 129.1 ps at FF, and 118 to 120 ps
-       inside each partition at SS, all over their limits; not closed.
+       of both routed levels (run t27, one router pass at the top) first read
+       block-wide skew of 147.9 ps at SS and 118 to 120 ps inside each
+       partition; the latest of those arrivals were the scan lockup latches'
+       falling edges, which the script now prints apart. Over the flops alone
+       the same files give block-wide skew of 89.4 ps and 61.9 ps inside each
+       partition at SS, both within their limits (run t28). Insertion is
+       still over its limit (R14); not closed.
    * - R12
      - serious
      - A 235 by 145 um partition holding 12,172 um2 of macros and about 3,400
@@ -189,8 +193,9 @@ reasoning over the second revision after that review.
        584 ps once balanced to the partition's flops (run t25); with global
        route's wires the partition pins come at 342 ps, which puts the latest
        partition flop near 597 ps against 595 ps. Flat timing of both routed
-       levels (run t27) puts the partition pins at 387 to 397 ps and the
-       latest flop at 718.9 ps at SS, against 595 ps; not closed.
+       levels puts the partition pins at 387 to 397 ps and the latest flop at
+       660.4 ps at SS, against 595 ps (run t28, with the lockup latches, up
+       to 718.9 ps, counted apart; run t27 counted them); not closed.
    * - R15
      - minor
      - For pitches 1 to 4 the fold overlaps A[4:0], so the bijection argument
@@ -390,15 +395,19 @@ reasoning over the second revision after that review.
 
 The scan shift simulation ran through every chain of both levels of the first
 revision, so R10 is covered but for its shift-mode timing. The partition's
-first whole sign-off run (run p11) timed shift mode: 31 inputs of the ring node's synchronizers missed hold by up to 88 ps, where
-both clocks come from one source and the flow has not repaired hold. The top's
-tree stage now repairs hold in shift mode after the tree (run t25: 15
-endpoints, 94 buffers); the partition's flow does so on a trial branch (run
-p13) but not yet in a committed run. The scan shift simulation passes through
+first whole sign-off run (run p11) timed shift mode: 31 inputs of the ring
+node's synchronizers missed hold by up to 88 ps, where both clocks come from
+one source and the flow had not repaired hold. The top's tree stage repairs
+hold in shift mode after the tree (run t25: 15 endpoints, 94 buffers; run
+t29: 31.1 ps at SS and 10.1 ps at FF after it), and the partition's tree
+stage does so in run p14 (30 endpoints from -80.8 ps to +13.7 ps at SS, 201
+buffers). The scan shift simulation passes through
 all 8 chains (4,709 flops) of the routed partition of run p11, and fails on
 its broken-chain case there, and through all 72 chains (42,398 flops) of the
 routed top (run t27). Shift-mode timing of the routed top misses hold at four
-ring reset pin flops behind ring_clk taps with 2.2 ns of slew (run t27). R11
-and R14 are measured by the flat timing script on both routed levels (run
-t27), which fails them. The ECO bench run is
+ring reset pin flops behind ring_clk taps with 2.2 ns of slew (runs t27 and
+t28); the top's tree stage now taps those flops from their own ring_clk
+columns (run t29), not yet routed and signed off. R11 and R14 are measured by
+the flat timing script on both routed levels: skew passes and insertion
+misses (run t28). The ECO bench run is
 not written yet, so R6 is not covered by a run so far.

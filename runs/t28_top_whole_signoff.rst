@@ -61,3 +61,33 @@ open. The record item needs a run with ``--record`` on the final top.
 The figures line gave synth_cells 23,329, die area 367,900 um2, cell area
 5,644.9 um2, wire length 2,622,900 um, power 50.6 mW (the top's own cells),
 setup slack -0.120 ns and hold slack -0.321 ns.
+
+Flat timing, lockup latches apart
+---------------------------------
+
+``scripts/flat_timing.tcl`` of commit d4cbe22, one corner a session, on the
+sign-off files of runs t27 (top) and p12 (partition), the same databases as
+above. Two changes of the script since run t27: a driver whose net has no load
+no longer counts as lacking parasitics (all 1,267 of run t27 were such), and
+the 9 scan lockup latches on clk, whose active edge is clk's falling edge, are
+printed apart from the flops.
+
+======================= ==================== ==================== =======
+Item                    SS                   FF                   Limit
+======================= ==================== ==================== =======
+drivers with a load     0 (1,267 without     0                    0
+without SPEF            a load)
+setup WNS               -130.7 ps            +196.7 ps            0
+hold WNS                -221.8 ps            -321.1 ps            0
+insertion, latest flop  660.4 ps             503.7 ps             595
+insertion, earliest     571.0 ps             422.3 ps
+block-wide skew         89.4 ps              81.5 ps              100
+partition insertion     201 to 264 ps from   129 to 184 ps        350
+                        its pin
+partition skew          61.9 ps              55.0 ps              80
+lockup latches          678.5 to 718.9 ps    511.9 to 551.3 ps    not judged
+======================= ==================== ==================== =======
+
+With the latches apart, both skew limits hold at both corners; insertion
+misses at SS by 65 ps, where the routed trunk reaches the partition pins at
+387 to 397 ps.

@@ -57,13 +57,13 @@ in `doc/images/top_placed.png`.
 | Scan chains | 8 a level, at most 600 flops | partition 588 to 589, top 590 to 591 | p08, t07 |
 | Partition utilization | 50% | 49.9% at the floorplan, 50.5% placed | p09 |
 | Partition outline | aspect about 1:1.6 | 229.986 x 145.530 um (1:1.58), core 225.666 x 141.210 um | p09 |
-| Top outline | two rows of four, channels at most 12 um | 963.360 x 381.888 um, channels 10.8 um, spine 80 um | t04 |
+| Top outline | two rows of four, channels at most 12 um | 963.360 x 412.128 um (397,027.6 um2), channels 10.8 um, spine 110 um | t29 |
 | SLVT share | at most 32% | routed: partition 26.4%, top 17.6% | p12, t26 |
 | Mutants | 26 of 30, 14 of 20 in control | partition 30 and 17, top 27 and 20 | `signoff --only mutants` |
 | Line and branch coverage | 90% each | partition 99.4% and 98.4%, top 99.6% and 98.4% | `signoff --only coverage` |
-| Insertion delay | 595 ps from the corner pin, 350 ps in a partition | flat timing of both routed levels (missed): 718.9 ps to the latest flop at SS (partition pins at 387 to 397 ps, flops up to 322 ps behind them), 551.3 ps at FF; 584 ps at the top's tree stage (estimate) | t27, t25 |
-| Skew | 100 ps block-wide, 80 ps in a partition | flat timing (missed): block-wide 147.9 ps at SS and 129.1 ps at FF, 118 to 120 ps in each partition at SS; the partition alone spreads 62 ps (extracted, SS); block-wide 68 ps at the top's tree stage (estimate) | t27, p11, t25 |
-| Static IR drop | 1.0% partition, 2.0% top | partition passes; top 3.19% on VDD and 2.61% on VSS (missed) | p12, t27 |
+| Insertion delay | 595 ps from the corner pin, 350 ps in a partition | flat timing of both routed levels: 660.4 ps to the latest flop at SS (missed; partition pins at 387 to 397 ps, flops up to 264 ps behind them), 503.7 ps at FF; 588 ps at the top's tree stage (estimate) | t28, t29 |
+| Skew | 100 ps block-wide, 80 ps in a partition | flat timing: block-wide 89.4 ps at SS and 81.5 ps at FF, 61.9 and 55.0 ps in each partition (the 9 scan lockup latches counted apart); block-wide 64 ps at the top's tree stage (estimate) | t28, t29 |
+| Static IR drop | 1.0% partition, 2.0% top | partition passes; top 0.99% on VDD and 0.92% on VSS | p12, t28 |
 
 The table's figures come from the runs named, made between commits 0553d20
 and the commit that records run t27. Timing figures rest on the macros' typical-only timing views with
