@@ -42,7 +42,8 @@ in `doc/images/top_placed.png`.
 | Partition setup at SS, func, placed | WNS no worse than -47 ps (5% of 0.943 ns) | +1.4 ps worst slack, no failing endpoint | p09 |
 | Partition setup and hold after the tree, global route | setup 0 at sign-off, hold 0 | setup -16.2 ps (5 endpoints), hold +9.7 ps at FF | p10 |
 | Partition, routed in four passes and extracted (3,561 router faults left) | setup 0, hold 0 | setup -40.8 ps (230 endpoints), hold -19.8 ps at SS and -12.4 ps at FF (1 endpoint) | p11 |
-| Top after the tree | setup 0, hold 0 | setup -1.7 ps (1 endpoint), hold +9.6 ps at FF; shift-mode hold repaired (94 buffers) | t25 |
+| Top after the tree | setup 0, hold 0 | setup +52.1 ps, hold +29.8 ps at SS and +8.0 ps at FF; shift-mode hold +31.1 ps at SS and +10.1 ps at FF | t29 |
+| Top with globally routed wires, after repair | setup 0, hold 0, no overflow | setup +53.7 ps, hold +31.3 ps at SS and +10.0 ps at FF, no overflow | t29 |
 | Top, one router pass (54,657 faults left) and extracted | setup 0, hold 0 | setup -120.1 ps (34 endpoints), hold -221.7 ps at SS and -321.1 ps at FF | t26, t27 |
 | Scan shift through the routed netlists | every chain intact | partition 8 chains, 4,709 flops; top 72 chains, 42,398 flops | p12, t27 |
 | Top setup at SS, func, placed | WNS no worse than -47 ps | +85.9 ps worst slack, no failing endpoint | t07 |
@@ -83,27 +84,32 @@ four-state simulation after reset, a scan shift simulation that passes through
 every chain of both routed levels and fails on a broken one, and a flat timing
 script that fails on its bad inputs and has run on both routed levels.
 
-Open: both levels have been routed, extracted, streamed to GDS and run through
-sign-off, but neither route is clean. The partition's detailed route was
+Open: both levels have been routed, extracted, streamed to GDS and run
+through sign-off, but neither route is clean. The partition's detailed route
 stopped after four passes with 3,561 router faults, 78% of them in four 10 um
-squares of the band where the port logic gathers (run p11); its whole sign-off
-run (run p12) passes 22 checks and leaves routing, drc, lvs, slack, clocks and
-electrical open, each in `signoff/pending` with its figure. The top got one
-router pass (run t26): 54,657 faults, 96% of them in the spine, whose M2 the
-global route fills to 47%. Its sign-off run (run t27) was stopped in drc,
-whose 757 windows would have taken about four hours; of the rest, crossings
-(since listed), electrical, slack, ir, lvs and clocks failed, routing (run
-alone) counted 108,886 violations, and drc was not measured; each stands in
-`signoff/pending` with its figure. Flat timing of both
-routed levels misses insertion (718.9 ps against 595), block-wide skew
-(147.9 ps against 100) and partition skew (120 ps against 80) at SS; the
-routed trunk reaches the partition pins 60 to 70 ps later than its estimate.
-The flow has no working repair stage after detailed routing: a trial (run p13)
-repaired the partition's extracted setup to an estimated -6.1 ps but its route
-of the changed nets failed. The partition's request and pop budgets rest on a
-spine delay of 0.35 ps/um, and the routed top measured 0.8 ps/um (run t06);
-the top still met them with routed wires (run t07). The DMA starvation guard
-is not made. The design is not signed off.
+squares of the band above the middle channels' mouths (run p11); its whole
+sign-off run (run p12) passes 22 checks and leaves routing, drc, lvs, slack,
+clocks and electrical open. The top's whole sign-off run on its first routed
+database (one router pass, run t26) ends FAIL with 21 checks passed (run t28):
+drc counts 27,334 markers where the router's faults remain, and routing, lvs,
+slack, clocks and electrical stay open; levels and record fail until the
+partition is signed off and the top's figures are recorded. Each miss stands
+in `signoff/pending` with its figure. The spine has since grown from 80 to
+110 um, which lowers the routed guides' peak east-west share at the hub from
+86/82/79% to 66/72/43% on M2/M4/M6; the top's ring reset stages are tapped
+from their own ring_clk columns and every port keeps its buffer (run t29,
+routed globally without overflow at +53.7 ps, its detailed route under way).
+Flat timing of the routed levels meets both skew limits (89.4 ps block-wide,
+61.9 ps in a partition at SS) and misses insertion, 660.4 ps against 595, as
+the routed trunk reaches the partition pins at 387 to 397 ps (run t28). The
+partition's ring outputs reach the neighbouring partitions' pins with 330 ps
+of slew, from drivers deep inside the partition (run t29 at global route).
+The flow has no working repair stage after detailed routing: a trial (run
+p13) repaired the partition's extracted setup to an estimated -6.1 ps but its
+route of the changed nets failed. The partition's request and pop budgets
+rest on a spine delay of 0.35 ps/um, and the routed top measured 0.8 ps/um
+(run t06); the top still met them with routed wires (runs t07, t29). The DMA
+starvation guard is not made. The design is not signed off.
 
 ## Tools
 
