@@ -234,7 +234,12 @@ estimate_parasitics -placement
 write_timing_figures $reports/cts_before_repair.txt
 
 # timing repair at both corners
+# scan_en and test_mode are held at 0 by case analysis, which hides their nets from repair_design, so the
+# hold is lifted while it runs. Without that, the scan enable reached 1,799 scan flop pins with over 250 ps
+# of slew at SS in the sign-off run of the routed partition (run p12).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement

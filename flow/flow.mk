@@ -137,11 +137,11 @@ PARTITION_ROUTE_INPUTS = flow/setup.tcl flow/timing_figures.tcl constraints/spm_
 
 .PHONY: cts-partition global-route-partition route-partition finish-partition gds-partition
 
-# $(1) stage script
+# $(1) stage script, $(2) more settings of its environment
 define run_partition_stage
 	@mkdir -p $(PARTITION_DIR)/logs
 	@echo "spm_partition: $(1) at both corners"
-	@CORNERS='slow fast' LEVEL=spm_partition LEVEL_DIR=$(PARTITION_DIR) FLOW_SDC=constraints/spm_partition.func.sdc \
+	@$(2) CORNERS='slow fast' LEVEL=spm_partition LEVEL_DIR=$(PARTITION_DIR) FLOW_SDC=constraints/spm_partition.func.sdc \
 	  FLOW_HOME=$(FLOW_HOME) $(PINNED) $(OPENROAD) flow/$(1).tcl > $(PARTITION_DIR)/logs/$(1).log 2>&1 \
 	  || (grep -v 'STA-1111\|STA-1140\|STA-1212' $(PARTITION_DIR)/logs/$(1).log | tail -5; exit 1)
 endef
@@ -152,10 +152,13 @@ route-partition: $(PARTITION_DIR)/7_2_route.odb
 finish-partition: $(PARTITION_DIR)/final.odb
 gds-partition: $(PARTITION_DIR)/final.gds
 
-$(PARTITION_DIR)/cts.hash: $(PARTITION_DIR)/placed.odb flow/cts.tcl $(PARTITION_ROUTE_INPUTS) FORCE
+# The tree stage ends with hold repair in shift mode (flow/cts_shift.tcl), which writes its database back.
+$(PARTITION_DIR)/cts.hash: $(PARTITION_DIR)/placed.odb flow/cts.tcl flow/cts_shift.tcl constraints/spm_partition.shift.sdc \
+                           $(PARTITION_ROUTE_INPUTS) FORCE
 	$(call write_stamp)
 $(PARTITION_DIR)/6_cts.odb: $(PARTITION_DIR)/cts.hash
 	$(call run_partition_stage,cts)
+	$(call run_partition_stage,cts_shift,SHIFT_SDC=constraints/spm_partition.shift.sdc)
 
 $(PARTITION_DIR)/grt.hash: $(PARTITION_DIR)/6_cts.odb flow/global_route.tcl $(PARTITION_ROUTE_INPUTS) FORCE
 	$(call write_stamp)

@@ -44,8 +44,13 @@ if { $overflow > 0 } {
 # timing with routed wires
 estimate_parasitics -global_routing
 write_timing_figures $reports/grt_before_repair.txt
+# The scan nets' case analysis is lifted for repair_design, as in the tree stage. Setup is repaired with a
+# margin of 30 ps: the routed and extracted partition of run p11 read 40.8 ps worse than this stage's
+# estimate (-40.8 against -3.1 ps), and its wire capacitance 1.19 times the estimate.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-repair_timing -setup -repair_tns 100
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
