@@ -32,8 +32,9 @@ y 140 to 240 um): the spine between the two rows of partitions at the hub,
 drawn with its wires after one pass of the detailed router. The spine's
 horizontal buses fill its M2 and M4 from edge to edge, and 96% of that
 route's 54,657 faults lie in the spine. The placed partition of run p05 is in
-`doc/images/partition_placed.png` and the top's placement density of run t07
-in `doc/images/top_placed.png`.
+`doc/images/partition_placed.png` and the top's placement density of run t29
+in `doc/images/top_placed.png`: the 110 um spine, with the hub's fences still
+the densest part at its middle.
 
 ## Targets and results
 
@@ -46,13 +47,12 @@ in `doc/images/top_placed.png`.
 | Top with globally routed wires, after repair | setup 0, hold 0, no overflow | setup +53.7 ps, hold +31.3 ps at SS and +10.0 ps at FF, no overflow | t29 |
 | Top, one router pass (54,657 faults left) and extracted | setup 0, hold 0 | setup -120.1 ps (34 endpoints), hold -221.7 ps at SS and -321.1 ps at FF | t26, t27 |
 | Scan shift through the routed netlists | every chain intact | partition 8 chains, 4,709 flops; top 72 chains, 42,398 flops | p12, t27 |
-| Top setup at SS, func, placed | WNS no worse than -47 ps | +85.9 ps worst slack, no failing endpoint | t07 |
-| Top setup with globally routed wires | setup 0 at sign-off | +43.4 ps worst slack | t07 |
+| Top setup at SS, func, placed | WNS no worse than -47 ps | +69.3 ps worst slack, no failing endpoint | t29 |
 | Throughput | at least 4,000 lines per 1,000 cycles | 4,000 | bench `workload` |
 | Read latency | at most 8 cycles | 8 | bench `workload` |
 | One port into one partition | one line a cycle | 1,000 lines per 1,000 cycles | bench `streams` |
 | Partition cells | about 21,000 | 23,103 synthesized, 25,275 placed | p08, p09 |
-| Top cells | about 15,000 | 22,960 synthesized, 43,154 placed | t07 |
+| Top cells | about 15,000 | 22,960 synthesized, 44,076 placed (1,334 of them port buffers from the tree stage on) | t07, t29 |
 | Macros | 96 | 96 (8 data and 4 state macros in each partition) | synthesis |
 | Flops | at most 4,800 a level (8 chains of 600) | partition 4,709, top 4,727 | p08, t07 |
 | Scan chains | 8 a level, at most 600 flops | partition 588 to 589, top 590 to 591 | p08, t07 |
