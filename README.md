@@ -52,7 +52,7 @@ the densest part at its middle.
 | Read latency | at most 8 cycles | 8 | bench `workload` |
 | One port into one partition | one line a cycle | 1,000 lines per 1,000 cycles | bench `streams` |
 | Partition cells | about 21,000 | 23,103 synthesized, 25,275 placed | p08, p09 |
-| Top cells | about 15,000 | 22,960 synthesized, 44,076 placed (1,334 of them port buffers from the tree stage on) | t07, t29 |
+| Top cells | about 15,000 | 22,960 synthesized, 44,076 placed; the tree stage adds 1,334 port buffers | t07, t29 |
 | Macros | 96 | 96 (8 data and 4 state macros in each partition) | synthesis |
 | Flops | at most 4,800 a level (8 chains of 600) | partition 4,709, top 4,727 | p08, t07 |
 | Scan chains | 8 a level, at most 600 flops | partition 588 to 589, top 590 to 591 | p08, t07 |
