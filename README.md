@@ -67,9 +67,10 @@ the densest part at its middle.
 | Static IR drop | 1.0% partition, 2.0% top | partition passes; top 0.99% on VDD and 0.92% on VSS | p12, t28 |
 
 The table's figures come from the runs named, made between commits 0553d20
-and the commit that records run t27. Timing figures rest on the macros' typical-only timing views with
-a 10% derate and on wire estimates from placement or global route, so they are
-estimates until the routed sign-off runs.
+and the commit that records run t29. Timing figures rest on the macros'
+typical-only timing views with a 10% derate; those of placement, the tree and
+global route rest on wire estimates, and only the rows that name extraction
+or flat timing on routed levels come from extracted wires.
 
 ## State
 
