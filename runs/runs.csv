@@ -32,4 +32,4 @@ t26_top_route_finish_gds,spm_top,detailed route (one pass) and extraction,-120.1
 t27_top_signoff_flat_timing_scan_shift,spm_top,sign-off (stopped in drc) and flat timing,-130.7,-34934.0,-321.1,0,54657,367895.6,
 t28_top_whole_signoff,spm_top,sign-off (whole) on the routed database of t26,-120.1,-676.2,-321.1,0,27334,367895.6,
 p14_partition_shift_hold_scan_nets_margin,spm_partition,tree to detailed route (stopped in pass 6),-22.6,-42.5,1.9,0,2424,33469.9,
-t29_top_spine_110,spm_top,global route and first detailed router pass,53.7,0.0,10.0,0,90738,397027.6,44076
+t29_top_spine_110,spm_top,global route and two detailed router passes (stopped in the third),53.7,0.0,10.0,0,35011,397027.6,44076

@@ -100,8 +100,9 @@ in `signoff/pending` with its figure. The spine has since grown from 80 to
 86/82/79% to 66/72/43% on M2/M4/M6; the top's ring reset stages are tapped
 from their own ring_clk columns and every port keeps its buffer (run t29,
 routed globally without overflow at +53.7 ps; the router's first pass ended
-with 90,738 faults by its own count, against 144,290 at 80 um, and the run was
-stopped in its second pass).
+with 90,738 faults by its own count, against 144,290 at 80 um, its second with
+35,011 in its report, 44% at the hub and 36% along the north row's pin edge,
+and the run was stopped in its third pass).
 Flat timing of the routed levels meets both skew limits (89.4 ps block-wide,
 61.9 ps in a partition at SS) and misses insertion, 660.4 ps against 595, as
 the routed trunk reaches the partition pins at 387 to 397 ps (run t28). The
