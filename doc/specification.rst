@@ -21,7 +21,7 @@ Levels
 ===================== ================= ========= ============ ==================================
 Level                 Module            Instances Estimate     Macros
 ===================== ================= ========= ============ ==================================
-top                   ``spm_top``       1         15,000 cells none of its own
+top                   ``spm_top``       1         23,000 cells none of its own
 partition (hardened)  ``spm_partition`` 8         21,000 cells 8 ``fakeram_256x128`` and
                                                                4 ``fakeregfile_64x64``
 ===================== ================= ========= ============ ==================================
@@ -573,6 +573,33 @@ um on the placement grid (run t04). That is close to the plan's 960 by 370 um.
 The spine was then sized by the routed top (see *Floorplan*): at 110 um the die
 is 2 x 145.530 + 110 + 2 x 5.4 = 411.9 um high, 963.360 by 412.128 um on the
 grid, 397,027.6 um2 (run t29).
+
+Top size
+--------
+
+The plan estimated about 15,000 cells for the top. The second revision's
+synthesis has 22,960 cells in the flow's flat count (run t04); the synthesis
+report's hierarchy (Yosys, second revision) gives what makes it up, and the
+level's planned size is now about 23,000 cells:
+
+=========================================== ==========
+Part (four of each, one per port)           Cells
+=========================================== ==========
+hub request buffers, 4 entries of 149 bits  12,592
+hub issue logic, credits and head registers 3,193
+response selects of the returning data      3,016
+port stages with their registers            2,443
+swizzles                                    332
+order queues, 8 reads each                  1,047
+ring node and its synchronizers             about 490
+reset stages and synchronizers              about 90
+=========================================== ==========
+
+The request buffers alone, 596 flops and their write and read selects in
+each hub, come to 12,592 cells, more than four fifths of the plan's whole
+estimate. The placed top holds about twice the synthesized count (44,076 cells in run
+t29): the clock tree's buffers and, mostly, the repeaters and hold buffers
+on the spine's long wires, which are counted with the placed figures.
 
 Flops and scan
 --------------
