@@ -10,3 +10,4 @@ all: signoff
 -include tb/tb.mk
 -include flow/flow.mk
 -include signoff/signoff.mk
+-include eco/eco.mk

@@ -696,3 +696,66 @@ The top drives each partition's ``rst_n`` and ``ring_rst_n`` from a flop of its
 own (the raw port in ``test_mode``), so both pins are synchronous to their
 clocks. The partition's own synchronizer adds two edges, so the partitions and
 the top enter and leave reset at the same edge.
+
+ECO revision
+============
+
+The ECO revision adds a DMA starvation guard to every partition. It changes
+only which eligible request a sub-bank grants in a cycle, and so the cycle in
+which some requests are performed. Everything else in this document holds for
+both revisions, including data, hazard state, the order of requests and
+responses within a port, the outcomes in *Where requests meet* other than the
+round-robin bound, credits, return places and registers. The stall counters
+count by the same rule, but their values can differ.
+
+Arbitration
+-----------
+
+Each partition counts the cycles in which the DMA port's next request in the
+partition (port 3, the next request as defined for ``STALL_PORT3``) waits for
+a grant. The count is 0 after a core reset and after every grant of the DMA
+port in the partition, and it stops at 4. A cycle in which that request is
+parked on a hazard, or in which a clear walk stops the grants, is not counted
+and leaves the count as it was. The specification gives the exact
+rule under *ECO revision*. In a cycle in which the count is 4, the DMA request
+offered to a sub-bank is granted, whatever the other ports request, if it is a
+write or its port has a free return place in the partition. A request parked
+on a hazard, and any request during a clear walk, is never granted this way.
+Such a grant leaves the round-robin pointer where it was, so the port that
+round-robin would have granted keeps its turn. A port that loses an arbitration is therefore
+granted within four further grants of that sub-bank, against three in the
+base revision, unless it waits on a hazard.
+
+A request granted this way is never replayed and never fails for want of a
+return place. It is performed, or it waits on a hazard like any other request.
+
+Partition ports
+---------------
+
+At the partition ports the guard is seen through these relations, in which a
+cycle is named by the pulses seen in it.
+
+==================================== =========================================
+Event                                Seen at the ports
+==================================== =========================================
+first arbitration of a DMA request   cycle k + 1 after ``port3_req_valid`` in
+                                     cycle k, when every older DMA request of
+                                     the partition has been granted by then
+grant in cycle g, check passed       ``port3_req_credit`` in cycle g + 2, and
+                                     ``port3_rsp_avail`` in g + 2 for a read
+places taken in cycle t (2 return    ``port3_rsp_avail`` pulses up to and
+places and the output register)      including cycle t, less ``port3_rsp_pop``
+                                     pulses before cycle t
+free return place in cycle t         at most 2 places taken
+==================================== =========================================
+
+A DMA read R that meets no hazard is presented in cycle k to a partition with
+no other DMA request and with 3 places of port 3 taken. R fails its check for
+want of a place and waits. If no place is free in cycles k + 1 to k + 9 and no
+clear walk runs, R is granted in the first later cycle t in
+which a place is free, which is the cycle after the pop that frees it. Its
+``port3_req_credit`` and ``port3_rsp_avail`` pulses are then seen in cycle
+t + 2, whatever the other ports request. In the base revision they are seen in
+one of cycles t + 2 to t + 5, depending on the other ports' requests to R's
+sub-bank. In both revisions R's response carries its line and no other read's
+data is lost or reordered.

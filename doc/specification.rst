@@ -630,9 +630,9 @@ data cannot cross the whole spine and an 8 to 1 select in one cycle.
 
 The chains of run t04 hold 586 or 587 flops at the top, and 4,709 flops make
 chains of 588 or 589 in a partition. That leaves about 11 flops per chain at
-either level. The ECO adds a 3-bit counter and a few control flops per
-partition, which fits, but the top has no room for further buffering without a
-ninth chain, which the scan plan does not allow.
+either level. The ECO adds a 3-bit counter per partition, which fits, but the
+top has no room for further buffering without a ninth chain, which the scan
+plan does not allow.
 
 Clock
 -----
@@ -835,15 +835,100 @@ listed in *Scan*.
 ECO revision
 ============
 
-The DMA starvation guard is a 3-bit counter per partition of the cycles that
-the DMA queue head has waited at its sub-bank arbiter for a reason other than a
-hazard (a lost arbitration, no free return place, a squash). At four, the head
-wins the first arbitration in which it is eligible, never one in which it is
-parked or has no return place, and never during a clear walk. The base RTL has
-no guard. The guard's RTL and test changes are a patch in ``eco/``, and the ECO
-script on the routed partition adds at most 150 cells and moves at most 1% of
-them, using whitespace and spare cells reserved beside each arbiter from the
-first placement.
+The ECO revision adds a DMA starvation guard to the sub-bank arbiters of every
+partition. Round-robin already grants a DMA head that keeps requesting within
+four grants of its sub-bank. The guard bounds the wait of a DMA request that
+has already waited for other reasons, typically a read that failed for want of
+a return place and then waited for a pop. Once such a request has waited four
+cycles for a reason other than a hazard, it wins its next arbitration instead
+of waiting up to three more grants. The base RTL has no guard, and both
+revisions ship because the guard awaits approval of the DMA bandwidth bound.
+
+The guard's RTL and reference model changes are patches in ``eco/``, which
+``make eco-rtl`` applies to a copy of ``rtl/`` and ``model/``. The ECO script
+on the routed partition adds at most 150 cells and moves at most 1% of them,
+using whitespace and spare cells reserved beside each arbiter from the first
+placement. In a flattened generic synthesis (Yosys, macros as black boxes) the
+patched partition has 49 cells more than the base, of which 3 are flops and 24
+are the gates added to the four arbiters.
+
+Wait count
+----------
+
+The DMA engine is port 3 (``DMA_PORT`` in ``spm_pkg``). Each partition holds
+one 3-bit counter, ``dma_wait_count``, of the cycles that the head of its DMA
+queue has waited since the port's last grant in the partition. At the end of
+every ``clk`` cycle it takes the value of the first row whose condition held in
+that cycle.
+
+=========================================================== ===============
+Condition in the cycle                                      Count after it
+=========================================================== ===============
+``reset_n`` low (core reset)                                0
+DMA head granted at any sub-bank (``head_granted[3]``)      0
+DMA head present (``head_valid[3]``), not parked            count + 1
+(``head_parked[3]``), no clear walk (``grant_stop`` low),
+count below 4
+any other cycle                                             unchanged
+=========================================================== ===============
+
+A head that is present, not granted, not parked and not stopped by a walk has
+either been offered and lost the arbitration, or is a read that failed for
+want of a return place and is not offered until its port has one
+(``place_free[3]``). In the cycle of a squash (``squash[3]``) the head returns
+to the request whose check failed. That cycle counts when the request failed
+for want of a place, and it is held when the request failed on a hazard,
+because the request is then parked. Parked cycles and walk cycles therefore
+neither count nor clear the count, and the count stops at 4.
+
+There is one counter per partition, not one per arbiter. The DMA queue of a
+partition has one head, which is offered to one sub-bank at a time, and any
+grant of it ends the wait, so four counters would always hold the same value in
+12 flops instead of 3. The counter's flops have a synchronous reset like their
+neighbours and can be the spare scan flops beside an arbiter, which are already
+on that arbiter's clock leaf. Each arbiter adds the gates of its own forced
+win.
+
+Forced win
+----------
+
+``dma_priority`` is 1 in a cycle in which the count is 4 and the DMA head is a
+write or its port has a free return place (``head_write[3]`` or
+``place_free[3]``). The arbiter at which the head is offered in that cycle
+(``request[3]``, which is ``head_request[3]`` for the arbiter whose index
+equals ``head_sub_bank[3]``) then grants port 3, whatever its pointer. Because
+``head_request`` is 0 for a parked head, for every head while grants are
+stopped for a clear walk and for a read that waits for a place, the guard
+never grants a parked request or any request during a walk. A read that is
+offered before it has failed, and so without the place test, is left to
+round-robin while its port has no free place, so that the guard never spends a
+grant on a check that must fail.
+
+A forced win that round-robin would not have given leaves the pointer
+(``priority_mask``) unchanged, so the next arbitration starts from the pointer
+that the guard overrode, and the port that round-robin chose keeps its turn.
+When round-robin would have granted port 3 anyway, the grant is an ordinary
+one and the pointer moves past port 3. Either grant clears the count.
+
+The count reaches 4 only after four cycles without a DMA grant in the
+partition, so no DMA request of the partition is in its check when a forced
+win is made. A forced win is therefore never squashed, and no DMA read can
+take the place that it found free, so it never fails for want of a place. It
+can fail on a hazard, and it is then parked like any other request. Two
+forced wins in one partition are at least five cycles apart, and a port that
+loses to one is delayed by one grant. A port that keeps requesting is
+therefore granted within five grants of its sub-bank, against four in the base
+revision.
+
+The guard changes only which eligible head a sub-bank grants. The hazard rules,
+ordering, deadlock freedom, credits and return places are those of the base
+revision, and the protocol models, which have the base arbiter, were not run
+again for it. The stall counters keep their definition, but their values can
+differ between the revisions. The reference model's transaction-level checks
+hold for both revisions. For the ECO revision it adds ``spm_ref_guard``, a
+cycle model of one partition's four arbiters and wait count, which a
+testbench steps once per cycle. What the guard shows at the ports is given in
+*Fiddlehead-SPM interface*, section *ECO revision*.
 
 Verification
 ============
