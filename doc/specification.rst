@@ -135,6 +135,40 @@ only its partition pin. In run t06 the pop flops also drove the select's 128
 loads through a buffer tree, and the pop reached partition 0 25.6 ps late with
 routed wires.
 
+Return merge
+------------
+
+The 8 to 1 select of each port is split into a tree that follows the spine,
+so that the returning data of a half of the partitions enters the hub as one
+bus. In the second revision each hub received 8 buses of 128 bits, and the
+4,096 return nets of the four ports made up 57% of the 3,300 nets that cross
+each edge of the hub fences at global route (run t29), where the detailed
+router left 44% of its faults. With the tree, 512 return nets cross each edge.
+
+=========== ============================ =============================== ==============
+Stage       Place                        Selects between                 Steered by
+=========== ============================ =============================== ==============
+row         the spine at each column     south and north partition       index bit 2
+            of partitions                of the column (0 and 4, ...)
+column      the spine between the two    the two columns of its half     index bit 0
+            columns of a half            (0 and 1, 2 and 3)
+half        the hub                      west and east halves            index bit 1
+                                         and the valid
+=========== ============================ =============================== ==============
+
+Each row and column stage has its own registered copy of its index bit,
+loaded at the same edge as the hub's pop flops and its select register (the
+end of cycle 5) from the hub's popped-partition index, so every stage selects
+in cycle 6 as the 8 to 1 select did. The copies need no reset, like the hub's
+select register, because the valid, which is reset, gates the last stage: the
+hub response register takes zero in a cycle without a pop, as before. The
+return data still crosses at most half the spine in cycle 6, through two 2 to
+1 selects on its way instead of the AND-OR tree at the hub. The index leaves
+the hub in cycle 5 and crosses at most half the spine to the copies, beside
+the pop, which crosses the same distance in cycle 6 from its own flop. The
+tree adds 4 x 6 = 24 flops at the top, one index bit for each of the four row
+stages and two column stages of each of the four ports.
+
 Flow control
 ------------
 
