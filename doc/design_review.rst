@@ -15,7 +15,9 @@ P1 and P2 what the placement and global route of the top found, in the same
 form. Rows S1 to S6 come
 from a second review of the plan, made the same way after the first RTL, and
 the second revision of the design takes their fixes. Row S7 was found by
-reasoning over the second revision after that review.
+reasoning over the second revision after that review. Rows T1 to T5 come from
+a review of the return merge (*Return merge* in the specification), made the
+same way after the top's detailed router stalled at the hub (run t29).
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +394,45 @@ reasoning over the second revision after that review.
        unchanged.
      - Bench ``clear`` (that sequence: operation 7's write waits, 4's write
        is performed at once). It fails on the hazard check before the fix.
+   * - T1
+     - serious
+     - The row stages' index copies of one port have one input, one clock
+       and no reset, so flat synthesis merges them into one flop at the hub.
+       A read from partition 0 then has its row select cross to column 0
+       (about 445 um) and its data cross back (about 467 um) in cycle 6,
+       about 730 ps of wire against 943 ps.
+     - The copies are kept apart through synthesis (``keep``).
+     - Flop count of the top's synthesis against the plan's 16 more.
+   * - T2
+     - moderate
+     - Copies loaded from the pop decision take the index across half the
+       spine after partition 0's availability has already crossed it in
+       cycle 5, about 752 ps of wire before the pop logic.
+     - The copies load at every edge from the order-queue head's partition
+       index, which comes from flops, and only the valid follows the pop.
+     - Equivalence of the hub response register with the second revision's
+       select, and setup at the top's placement and global route.
+   * - T3
+     - moderate
+     - A column stage placed in the channel between its two columns sends
+       the inner column's data away from the hub and back (about 496 um from
+       partition 5 against 77 um).
+     - The column stage is placed on the way from the inner column to the
+       hub, and only the half stage stands in the hub fence.
+     - Crossing count at the hub edges at the top's global route
+       (``scripts/spine_crossing.tcl``).
+   * - T4
+     - minor
+     - The plan gave 4,096 return nets as 57% of the 3,300 nets at one hub
+       edge, more than the edge holds: 2,048 cross each outer edge.
+     - The figures are restated per edge.
+     - Text.
+   * - T5
+     - minor
+     - Bits 0 and 2 of the hub's index register lose their loads, so the top
+       gains 16 flops, not 24, and the chain margin falls to about 9.
+     - Flop figures restated in *Flops and scan*.
+     - Flop count of the top's synthesis.
 
 The scan shift simulation ran through every chain of both levels of the first
 revision, so R10 is covered but for its shift-mode timing. The partition's

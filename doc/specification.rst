@@ -80,7 +80,7 @@ Module                      Contents
                             reads (``spm_order_queue``), availability
                             counters, pop flops, registered select index,
                             hub response register.
-``spm_response_select``     8 to 1 select of the popped partition's data.
+``spm_response_select``     8 to 1 select of the popped partition's data (split along the spine by the return merge).
 ``spm_reset_stage``         Flop pipeline behind a reset synchronizer, with an
                             early output one stage ahead.
 ``spm_port_queue``          Partition request queue of 4 entries per port, the
@@ -113,7 +113,7 @@ Cycle Place                 Work
                             and availability flops.
 5     partition and hub     Macro data into the return buffer or output
                             register, availability at the hub, hub pop flop.
-6     partition and hub     Pop at the partition, 8 to 1 select into the hub
+6     partition and hub     Pop at the partition, return merge into the hub
                             response register.
 7     spine                 Into the port stage's response register.
 8     port stage            ``X_rsp_valid``.
@@ -140,34 +140,48 @@ Return merge
 
 The 8 to 1 select of each port is split into a tree that follows the spine,
 so that the returning data of a half of the partitions enters the hub as one
-bus. In the second revision each hub received 8 buses of 128 bits, and the
-4,096 return nets of the four ports made up 57% of the 3,300 nets that cross
-each edge of the hub fences at global route (run t29), where the detailed
-router left 44% of its faults. With the tree, 512 return nets cross each edge.
+bus. In the second revision each hub received 8 buses of 128 bits, so each
+outer edge of the hub fences was crossed by 4 x 4 x 128 = 2,048 return nets.
+At global route 1,876 and 1,900 of them crossed the west and east edges,
+57% of the 3,269 and 3,310 nets there (run t29), where the detailed router
+left 44% of its faults. With the tree, 4 x 128 = 512 return nets cross each
+outer edge, and about 1,800 nets in all.
 
 =========== ============================ =============================== ==============
 Stage       Place                        Selects between                 Steered by
 =========== ============================ =============================== ==============
 row         the spine at each column     south and north partition       index bit 2
             of partitions                of the column (0 and 4, ...)
-column      the spine between the two    the two columns of its half     index bit 0
-            columns of a half            (0 and 1, 2 and 3)
-half        the hub                      west and east halves            index bit 1
-                                         and the valid
+column      the spine between the inner  the two columns of its half     index bit 0
+            column of a half and the hub (0 and 1, 2 and 3)
+half        the hub                      west and east halves,           index bit 1
+                                         gated by the valid
 =========== ============================ =============================== ==============
 
-Each row and column stage has its own registered copy of its index bit,
-loaded at the same edge as the hub's pop flops and its select register (the
-end of cycle 5) from the hub's popped-partition index, so every stage selects
-in cycle 6 as the 8 to 1 select did. The copies need no reset, like the hub's
-select register, because the valid, which is reset, gates the last stage: the
-hub response register takes zero in a cycle without a pop, as before. The
-return data still crosses at most half the spine in cycle 6, through two 2 to
-1 selects on its way instead of the AND-OR tree at the hub. The index leaves
-the hub in cycle 5 and crosses at most half the spine to the copies, beside
-the pop, which crosses the same distance in cycle 6 from its own flop. The
-tree adds 4 x 6 = 24 flops at the top, one index bit for each of the four row
-stages and two column stages of each of the four ports.
+Each row and column stage has its own copy of its index bit, a flop that is
+loaded at every edge, without an enable, from the partition index of the
+hub's order-queue head. Whenever the hub pops in cycle 5, that head is the
+popped partition, so at the end of cycle 5 the copies take the popped index,
+the same edge at which the hub's pop flops and its valid are loaded, and
+every stage selects in cycle 6 as the 8 to 1 select did. The head index comes
+from the order queue's flops, so in cycle 5 it crosses at most half the spine
+after a short encoder, about 530 ps, where an index taken from the pop
+decision would cross the spine after the availability had already crossed it
+once. The copies need no reset: the hub's valid, which is reset, gates the
+last stage, so the hub response register takes zero in a cycle without a pop,
+as before. The copies are kept apart through synthesis (``keep``), because
+flops with one input are otherwise merged into one, which would steer the far
+row stages from a flop at the hub across the spine and back in cycle 6.
+
+The return data still crosses at most half the spine in cycle 6, through two
+2 to 1 selects on its way instead of the AND-OR tree at the hub. Only the half
+stage belongs to the hub and stands in its fence. The row and column stages
+are placed with the spine's other cells, the row stage between its two
+partitions' pins and the column stage on the way from the inner column's
+pins to the hub, so that the outer column's bus passes the inner column
+instead of detouring. The tree adds 4 x 6 = 24 flops at the top (four row and
+two column stages per port) and leaves bits 0 and 2 of the hub's index
+register without a load, so the top gains 16 flops.
 
 Flow control
 ------------
@@ -659,12 +673,14 @@ flops. The hub response registers, credit input registers, idle flops and
 local reset stages were added, the order queue shrank from 16 to 8 reads and
 the top ring node keeps fewer bits per register. The second revision's
 synthesis has 4,691 flops (run t04), and the select index registers added
-after it bring 16 more. The hub response register is needed because the read
+after it bring 16 more, and the return merge's index copies another 16 net
+(*Return merge*). The hub response register is needed because the read
 data cannot cross the whole spine and an 8 to 1 select in one cycle.
 
 The chains of run t04 hold 586 or 587 flops at the top, and 4,709 flops make
-chains of 588 or 589 in a partition. That leaves about 11 flops per chain at
-either level. The ECO adds a 3-bit counter per partition, which fits, but the
+chains of 588 or 589 in a partition. With the index registers and the return
+merge's copies the top's chains hold about 591 flops, which leaves about 9
+per chain at the top and 11 in a partition. The ECO adds a 3-bit counter per partition, which fits, but the
 top has no room for further buffering without a ninth chain, which the scan
 plan does not allow.
 
