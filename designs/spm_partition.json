@@ -50,7 +50,8 @@
       "rtl/spm_order_queue.sv",
       "rtl/spm_port_stage.sv",
       "rtl/spm_reset_stage.sv",
-      "rtl/spm_response_select.sv",
+      "rtl/spm_return_merge.sv",
+      "rtl/spm_return_stage.sv",
       "rtl/spm_swizzle.sv",
       "rtl/spm_top.sv",
       "model/spm_ref.sv",

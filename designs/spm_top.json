@@ -16,8 +16,9 @@
     "rtl/spm_port_stage.sv",
     "rtl/spm_reset_stage.sv",
     "rtl/spm_reset_sync.sv",
-    "rtl/spm_response_select.sv",
     "rtl/spm_return_buffer.sv",
+    "rtl/spm_return_merge.sv",
+    "rtl/spm_return_stage.sv",
     "rtl/spm_ring_node.sv",
     "rtl/spm_state_ram.sv",
     "rtl/spm_sub_bank.sv",

@@ -28,11 +28,14 @@ module spm_hub
   output logic         req_release,
   input  logic [7:0]   req_credit,
 
-  input  logic [7:0]        rsp_avail,
-  output logic [7:0]        rsp_pop,
-  input  logic [7:0][127:0] rsp_rdata,
-  output logic              return_valid,
-  output logic [127:0]      return_rdata
+  input  logic [7:0]   rsp_avail,
+  output logic [7:0]   rsp_pop,
+  output logic         return_row,
+  output logic         return_column,
+  input  logic [127:0] west_rdata,
+  input  logic [127:0] east_rdata,
+  output logic         return_valid,
+  output logic [127:0] return_rdata
 );
 
   localparam int REQUEST_BITS = 146;
@@ -179,8 +182,7 @@ module spm_hub
   // The select keeps its own registers, in binary, so that each pop flop drives only its partition pin.
   logic [2:0] pop_partition;
   logic       select_valid;
-  logic [2:0] select_partition;
-  logic [7:0] select;
+  logic       select_half;
 
   always_comb begin
     pop_partition = '0;
@@ -200,36 +202,29 @@ module spm_hub
   end
 
   always_ff @(posedge clk) begin
-    select_partition <= pop_partition;
+    select_half <= pop_partition[1];
   end
 
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      select[p] = select_valid && select_partition == 3'(p);
-    end
-  end
+  // The row and column stages take their index bits from the order-queue head rather than from the pop,
+  // so that the bits start from flops and cross half the spine early in cycle 5.
+  assign return_row = pop_partition[2];
+  assign return_column = pop_partition[0];
 
-  // hub response register
-  logic         selected_valid;
-  logic [127:0] selected_data;
+  // half select into the hub response register
+  logic [127:0] half_rdata;
 
-  spm_response_select u_response_select (
-    .select        (select),
-    .data          (rsp_rdata),
-    .selected_valid(selected_valid),
-    .selected_data (selected_data)
-  );
+  assign half_rdata = select_half ? east_rdata : west_rdata;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       return_valid <= 1'b0;
     end else begin
-      return_valid <= selected_valid;
+      return_valid <= select_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    return_rdata <= selected_data;
+    return_rdata <= half_rdata & {128{select_valid}};
   end
 
 endmodule

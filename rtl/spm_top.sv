@@ -266,6 +266,10 @@ module spm_top
   logic [3:0][7:0]        rsp_pop;
   logic [3:0][7:0]        rsp_valid;
   logic [3:0][7:0][127:0] rsp_rdata;
+  logic [3:0]             return_row;
+  logic [3:0]             return_column;
+  logic [3:0][127:0]      west_rdata;
+  logic [3:0][127:0]      east_rdata;
   logic [3:0]             return_valid;
   logic [3:0][127:0]      return_rdata;
 
@@ -330,7 +334,10 @@ module spm_top
     .req_credit       (req_credit[0]),
     .rsp_avail        (rsp_avail[0]),
     .rsp_pop          (rsp_pop[0]),
-    .rsp_rdata        (rsp_rdata[0]),
+    .return_row       (return_row[0]),
+    .return_column    (return_column[0]),
+    .west_rdata       (west_rdata[0]),
+    .east_rdata       (east_rdata[0]),
     .return_valid     (return_valid[0]),
     .return_rdata     (return_rdata[0])
   );
@@ -396,7 +403,10 @@ module spm_top
     .req_credit       (req_credit[1]),
     .rsp_avail        (rsp_avail[1]),
     .rsp_pop          (rsp_pop[1]),
-    .rsp_rdata        (rsp_rdata[1]),
+    .return_row       (return_row[1]),
+    .return_column    (return_column[1]),
+    .west_rdata       (west_rdata[1]),
+    .east_rdata       (east_rdata[1]),
     .return_valid     (return_valid[1]),
     .return_rdata     (return_rdata[1])
   );
@@ -462,7 +472,10 @@ module spm_top
     .req_credit       (req_credit[2]),
     .rsp_avail        (rsp_avail[2]),
     .rsp_pop          (rsp_pop[2]),
-    .rsp_rdata        (rsp_rdata[2]),
+    .return_row       (return_row[2]),
+    .return_column    (return_column[2]),
+    .west_rdata       (west_rdata[2]),
+    .east_rdata       (east_rdata[2]),
     .return_valid     (return_valid[2]),
     .return_rdata     (return_rdata[2])
   );
@@ -528,9 +541,87 @@ module spm_top
     .req_credit       (req_credit[3]),
     .rsp_avail        (rsp_avail[3]),
     .rsp_pop          (rsp_pop[3]),
-    .rsp_rdata        (rsp_rdata[3]),
+    .return_row       (return_row[3]),
+    .return_column    (return_column[3]),
+    .west_rdata       (west_rdata[3]),
+    .east_rdata       (east_rdata[3]),
     .return_valid     (return_valid[3]),
     .return_rdata     (return_rdata[3])
+  );
+
+  // return merge
+  // These names must stay out of the hub fences' instance pattern, so that the stages are placed along
+  // the spine beside their partitions and each half enters the hub as one bus.
+  spm_return_merge u_return_merge_mat0_west (
+    .clk          (clk),
+    .return_row   (return_row[0]),
+    .return_column(return_column[0]),
+    .south_rdata  (rsp_rdata[0][1:0]),
+    .north_rdata  (rsp_rdata[0][5:4]),
+    .half_rdata   (west_rdata[0])
+  );
+
+  spm_return_merge u_return_merge_mat0_east (
+    .clk          (clk),
+    .return_row   (return_row[0]),
+    .return_column(return_column[0]),
+    .south_rdata  (rsp_rdata[0][3:2]),
+    .north_rdata  (rsp_rdata[0][7:6]),
+    .half_rdata   (east_rdata[0])
+  );
+
+  spm_return_merge u_return_merge_mat1_west (
+    .clk          (clk),
+    .return_row   (return_row[1]),
+    .return_column(return_column[1]),
+    .south_rdata  (rsp_rdata[1][1:0]),
+    .north_rdata  (rsp_rdata[1][5:4]),
+    .half_rdata   (west_rdata[1])
+  );
+
+  spm_return_merge u_return_merge_mat1_east (
+    .clk          (clk),
+    .return_row   (return_row[1]),
+    .return_column(return_column[1]),
+    .south_rdata  (rsp_rdata[1][3:2]),
+    .north_rdata  (rsp_rdata[1][7:6]),
+    .half_rdata   (east_rdata[1])
+  );
+
+  spm_return_merge u_return_merge_vec_west (
+    .clk          (clk),
+    .return_row   (return_row[2]),
+    .return_column(return_column[2]),
+    .south_rdata  (rsp_rdata[2][1:0]),
+    .north_rdata  (rsp_rdata[2][5:4]),
+    .half_rdata   (west_rdata[2])
+  );
+
+  spm_return_merge u_return_merge_vec_east (
+    .clk          (clk),
+    .return_row   (return_row[2]),
+    .return_column(return_column[2]),
+    .south_rdata  (rsp_rdata[2][3:2]),
+    .north_rdata  (rsp_rdata[2][7:6]),
+    .half_rdata   (east_rdata[2])
+  );
+
+  spm_return_merge u_return_merge_dma_west (
+    .clk          (clk),
+    .return_row   (return_row[3]),
+    .return_column(return_column[3]),
+    .south_rdata  (rsp_rdata[3][1:0]),
+    .north_rdata  (rsp_rdata[3][5:4]),
+    .half_rdata   (west_rdata[3])
+  );
+
+  spm_return_merge u_return_merge_dma_east (
+    .clk          (clk),
+    .return_row   (return_row[3]),
+    .return_column(return_column[3]),
+    .south_rdata  (rsp_rdata[3][3:2]),
+    .north_rdata  (rsp_rdata[3][7:6]),
+    .half_rdata   (east_rdata[3])
   );
 
   // top chains are stitched in the database
