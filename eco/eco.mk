@@ -2,9 +2,15 @@ ECO_BUILD := $(BUILD)/eco
 ECO_PATCHES := eco/guard_rtl.patch eco/guard_model.patch
 ECO_STAMP := $(ECO_BUILD)/patched
 ECO_RTL := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(TB_RTL))
-ECO_TB_FILES := $(patsubst model/%,$(ECO_BUILD)/model/%,$(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(TB_FILES)))
+ECO_TB_PATCH := eco/guard_bench.patch
+ECO_TB_STAMP := $(ECO_BUILD)/tb_patched
+ECO_TB_FILES := $(patsubst tb/%,$(ECO_BUILD)/tb_src/%,$(patsubst model/%,$(ECO_BUILD)/model/%,$(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(TB_FILES))))
+ECO_GUARD_RUNS := guard_win guard_no_place guard_parked guard_walk guard_restart
+ECO_MUTANTS := $(basename $(notdir $(sort $(wildcard eco/guard_mutants/*.patch))))
+# survives by construction, see eco/guard_mutants/README
+ECO_EQUIVALENT_MUTANTS := priority_ignores_place
 
-.PHONY: eco-rtl eco-lint eco-bench eco-bench-quick
+.PHONY: eco-rtl eco-tb eco-lint eco-bench eco-bench-quick eco-mutants eco-guard-base
 
 eco-rtl: $(ECO_STAMP)
 
@@ -19,6 +25,16 @@ $(ECO_STAMP): $(wildcard rtl/*.sv) $(wildcard model/*) $(ECO_PATCHES) eco/eco.mk
 	done
 	touch $@
 
+eco-tb: $(ECO_TB_STAMP)
+
+# patched copy of tb/ with the guard runs
+$(ECO_TB_STAMP): $(wildcard tb/*.sv tb/*/*.sv) $(ECO_TB_PATCH) eco/eco.mk
+	rm -rf $(ECO_BUILD)/tb_src $@
+	mkdir -p $(ECO_BUILD)
+	cp -r tb $(ECO_BUILD)/tb_src
+	patch -p2 -F0 --forward --no-backup-if-mismatch -r - -s -d $(ECO_BUILD)/tb_src -i $(abspath $(ECO_TB_PATCH))
+	touch $@
+
 # the macros and the clock gate cell are black boxes here, as in synthesis
 ECO_BLACK_BOXES := $(sort $(wildcard tb/macros/*.sv)) tb/cells/ICGx1_ASAP7_75t_L.sv
 ECO_READ := read_verilog -sv -lib $(ECO_BLACK_BOXES); read_slang --top spm_partition $(ECO_RTL)
@@ -30,9 +46,47 @@ eco-lint: $(ECO_STAMP)
 	yosys -q -l $(ECO_BUILD)/yosys.log -p '$(ECO_READ); hierarchy -top spm_partition; proc; opt; stat' > /dev/null \
 	  || { tail -20 $(ECO_BUILD)/yosys.log; exit 1; }
 
-# the existing bench on the patched copy
-eco-bench: $(ECO_STAMP)
-	$(MAKE) --no-print-directory bench TB_BUILD=$(ECO_BUILD)/tb TB_FILES="$(ECO_TB_FILES)"
+# every run of the bench and the guard runs, on the patched copies
+eco-bench: $(ECO_STAMP) $(ECO_TB_STAMP)
+	$(MAKE) --no-print-directory bench TB_BUILD=$(ECO_BUILD)/tb TB_FILES="$(ECO_TB_FILES)" \
+	  TB_RUNS="$(TB_RUNS) $(ECO_GUARD_RUNS)"
 
-eco-bench-quick: $(ECO_STAMP)
-	$(MAKE) --no-print-directory bench-quick TB_BUILD=$(ECO_BUILD)/tb TB_FILES="$(ECO_TB_FILES)"
+eco-bench-quick: $(ECO_STAMP) $(ECO_TB_STAMP)
+	$(MAKE) --no-print-directory bench-quick TB_BUILD=$(ECO_BUILD)/tb TB_FILES="$(ECO_TB_FILES)" \
+	  TB_QUICK_RUNS="$(TB_QUICK_RUNS) guard_win"
+
+# each mutant is applied to the patched rtl copy and must fail one guard run at least,
+# except the equivalent ones
+eco-mutants: $(ECO_STAMP) $(ECO_TB_STAMP)
+	@survived=0; \
+	for mutant in $(ECO_MUTANTS); do \
+	  dir=$(ECO_BUILD)/mutants/$$mutant; \
+	  rm -rf $$dir; \
+	  mkdir -p $$dir; \
+	  cp -r $(ECO_BUILD)/rtl $$dir/; \
+	  patch -p1 -F0 --forward --no-backup-if-mismatch -r - -s -d $$dir -i $(abspath eco/guard_mutants)/$$mutant.patch || exit 1; \
+	  $(MAKE) --no-print-directory bench TB_BUILD=$$dir/tb TB_RUNS="$(ECO_GUARD_RUNS)" \
+	    TB_FILES="$(subst $(ECO_BUILD)/rtl/,$$dir/rtl/,$(ECO_TB_FILES))" > $$dir/bench.log 2>&1; \
+	  code=$$?; \
+	  if ! grep -q '^test=' $$dir/bench.log; then \
+	    echo "mutant $$mutant did not build, see $$dir/bench.log"; exit 1; \
+	  elif [ $$code -ne 0 ]; then \
+	    verdict=killed; \
+	  elif echo " $(ECO_EQUIVALENT_MUTANTS) " | grep -q " $$mutant "; then \
+	    verdict=equivalent; \
+	  else \
+	    verdict=survived; survived=$$((survived + 1)); \
+	  fi; \
+	  printf 'mutant=%-24s %-8s failing runs: %s\n' $$mutant $$verdict "$$(grep '^test=.* FAIL ' $$dir/bench.log | cut -d' ' -f1 | cut -d= -f2 | tr '\n' ' ')"; \
+	done; \
+	if [ $$survived -ne 0 ]; then echo "$$survived mutants survived, logs in $(ECO_BUILD)/mutants"; exit 1; fi
+
+# the guard runs on the base rtl, where each of them must fail
+eco-guard-base: $(ECO_STAMP) $(ECO_TB_STAMP)
+	@dir=$(ECO_BUILD)/base; \
+	mkdir -p $$dir; \
+	$(MAKE) --no-print-directory bench TB_BUILD=$$dir/tb TB_RUNS="$(ECO_GUARD_RUNS)" \
+	  TB_FILES="$(subst $(ECO_BUILD)/rtl/,rtl/,$(ECO_TB_FILES))" > $$dir/bench.log 2>&1; \
+	grep '^test=' $$dir/bench.log || { tail -20 $$dir/bench.log; exit 1; }; \
+	passed=$$(grep -c '^test=.* PASS ' $$dir/bench.log); \
+	if [ $$passed -ne 0 ]; then echo "$$passed guard runs pass on the base rtl"; exit 1; fi
