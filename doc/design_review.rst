@@ -402,7 +402,8 @@ same way after the top's detailed router stalled at the hub (run t29).
        (about 445 um) and its data cross back (about 467 um) in cycle 6,
        about 730 ps of wire against 943 ps.
      - The copies are kept apart through synthesis (``keep``).
-     - Flop count of the top's synthesis against the plan's 16 more.
+     - The top's stock synthesis of the third revision keeps all 24 copies
+       (4,722 flops).
    * - T2
      - moderate
      - Copies loaded from the pop decision take the index across half the
@@ -410,8 +411,11 @@ same way after the top's detailed router stalled at the hub (run t29).
        cycle 5, about 752 ps of wire before the pop logic.
      - The copies load at every edge from the order-queue head's partition
        index, which comes from flops, and only the valid follows the pop.
-     - Equivalence of the hub response register with the second revision's
-       select, and setup at the top's placement and global route.
+     - A k-induction proof (SymbiYosys, yices and z3, depth 8) that one
+       port's hub response register and valid equal the second revision's in
+       every cycle, which fails on three broken copies of the merge; bench
+       (all 12 runs). Setup at the top's placement and global route is not
+       yet run.
    * - T3
      - moderate
      - A column stage placed in the channel between its two columns sends
@@ -420,7 +424,7 @@ same way after the top's detailed router stalled at the hub (run t29).
      - The column stage is placed on the way from the inner column to the
        hub, and only the half stage stands in the hub fence.
      - Crossing count at the hub edges at the top's global route
-       (``scripts/spine_crossing.tcl``).
+       (``scripts/spine_crossing.tcl``), not yet run on the third revision.
    * - T4
      - minor
      - The plan gave 4,096 return nets as 57% of the 3,300 nets at one hub
@@ -431,8 +435,10 @@ same way after the top's detailed router stalled at the hub (run t29).
      - minor
      - Bits 0 and 2 of the hub's index register lose their loads, so the top
        gains 16 flops, not 24, and the chain margin falls to about 9.
-     - Flop figures restated in *Flops and scan*.
-     - Flop count of the top's synthesis.
+     - Flop figures restated in *Flops and scan* from the synthesis.
+     - The top's stock synthesis: 4,722 flops, 4 fewer than the second
+       revision's last synthesis, which had recoded the index register as 8
+       one-hot flops per port.
 
 The scan shift simulation ran through every chain of both levels of the first
 revision, so R10 is covered but for its shift-mode timing. The partition's

@@ -21,7 +21,7 @@ Levels
 ===================== ================= ========= ============ ==================================
 Level                 Module            Instances Estimate     Macros
 ===================== ================= ========= ============ ==================================
-top                   ``spm_top``       1         23,000 cells none of its own
+top                   ``spm_top``       1         29,000 cells none of its own
 partition (hardened)  ``spm_partition`` 8         21,000 cells 8 ``fakeram_256x128`` and
                                                                4 ``fakeregfile_64x64``
 ===================== ================= ========= ============ ==================================
@@ -180,8 +180,12 @@ are placed with the spine's other cells, the row stage between its two
 partitions' pins and the column stage on the way from the inner column's
 pins to the hub, so that the outer column's bus passes the inner column
 instead of detouring. The tree adds 4 x 6 = 24 flops at the top (four row and
-two column stages per port) and leaves bits 0 and 2 of the hub's index
-register without a load, so the top gains 16 flops.
+two column stages per port), and the hub keeps one index bit per port. The
+stock synthesis of the third revision has 4,722 flops, against 4,726 for the
+second revision's last synthesis, which had recoded the 3-bit index register
+as 8 one-hot flops per port; all 24 copies are kept. Each stage maps to an
+AND2 and an AO21 per bit, so the top's synthesis grows from 23,337 to 29,135
+cells (*Top size*).
 
 Flow control
 ------------
@@ -628,7 +632,7 @@ Top size
 The plan estimated about 15,000 cells for the top. The second revision's
 synthesis has 22,960 cells in the flow's flat count (run t04); the synthesis
 report's hierarchy (Yosys, second revision) gives what makes it up, and the
-level's planned size is now about 23,000 cells:
+level's planned size was then about 23,000 cells:
 
 =========================================== ==========
 Part (four of each, one per port)           Cells
@@ -645,7 +649,9 @@ reset stages and synchronizers              about 90
 
 The request buffers alone, 596 flops and their write and read selects in
 each hub, come to 12,592 cells, more than four fifths of the plan's whole
-estimate. The placed top holds about twice the synthesized count (44,076 cells in run
+estimate. The third revision's return merge adds 24 stages of 128 2 to 1 selects
+(*Return merge*), and its synthesis has 29,135 cells, under the locked
+ceiling of 30,000. The placed top holds about twice the synthesized count (44,076 cells in run
 t29): the clock tree's buffers and, mostly, the repeaters and hold buffers
 on the spine's long wires, which are counted with the placed figures.
 
@@ -673,14 +679,14 @@ flops. The hub response registers, credit input registers, idle flops and
 local reset stages were added, the order queue shrank from 16 to 8 reads and
 the top ring node keeps fewer bits per register. The second revision's
 synthesis has 4,691 flops (run t04), and the select index registers added
-after it bring 16 more, and the return merge's index copies another 16 net
+after it bring 16 more. The third revision's return merge leaves 4,722 flops
 (*Return merge*). The hub response register is needed because the read
 data cannot cross the whole spine and an 8 to 1 select in one cycle.
 
 The chains of run t04 hold 586 or 587 flops at the top, and 4,709 flops make
-chains of 588 or 589 in a partition. With the index registers and the return
-merge's copies the top's chains hold about 591 flops, which leaves about 9
-per chain at the top and 11 in a partition. The ECO adds a 3-bit counter per partition, which fits, but the
+chains of 588 or 589 in a partition. With 4,722 flops the top's chains hold
+590 or 591, which leaves about 9 flops per chain at the top and 11 in a
+partition. The ECO adds a 3-bit counter per partition, which fits, but the
 top has no room for further buffering without a ninth chain, which the scan
 plan does not allow.
 
