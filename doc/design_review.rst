@@ -96,9 +96,14 @@ same way after the top's detailed router stalled at the hub (run t29).
      - The guard counts cycles lost to arbitration, to a missing return place
        or to a squash, and the forced win goes to the first arbitration in
        which the DMA head is eligible, never during a walk.
-     - ECO bench run (with the ECO patch): the DMA head waits four or more cycles for a return
-       place and then wins the next eligible arbitration with no data lost,
-       and the guard never fires during a walk.
+     - ECO bench runs (``make eco-bench``, the bench patch applied to a copy):
+       ``guard_win`` (a DMA read that waited four cycles for a return place
+       wins the first arbitration with a free place), ``guard_no_place``,
+       ``guard_parked`` (parked cycles do not count), ``guard_walk`` (no grant
+       and no count during a clear walk started in mid-traffic) and
+       ``guard_restart``. All five fail on the base RTL (``make
+       eco-guard-base``). ``make eco-mutants``: nine of ten mutants of the
+       guard killed, one argued equivalent in ``eco/guard_mutants/README``.
    * - R7
      - serious
      - A release accepted under pitch 5 waits in the port register for credit
@@ -456,5 +461,6 @@ ring reset pin flops behind ring_clk taps with 2.2 ns of slew (runs t27 and
 t28); the top's tree stage now taps those flops from their own ring_clk
 columns (run t29), not yet routed and signed off. R11 and R14 are measured by
 the flat timing script on both routed levels: skew passes and insertion
-misses (run t28). The ECO bench run is
-not written yet, so R6 is not covered by a run so far.
+misses (run t28). R6 is covered by
+the ECO bench runs on the patched copy of the third revision, where all 17
+runs pass.
