@@ -240,7 +240,8 @@ write_timing_figures $reports/cts_before_repair.txt
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -repair_tns 100
+# Buffers are kept, so that the output ports' buffers at the pins stay (flow/place.tcl).
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 check_placement -verbose

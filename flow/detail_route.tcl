@@ -19,16 +19,14 @@ global_connect
 check_placement -verbose
 
 # signal nets on M2 to M5, pins reached from M1
-# A report after every pass lets a run be judged by its first passes. DRT_END_ITER bounds the passes for a
-# first pass through the later stages with the router's faults left in; the stage then fails on them as always.
+# A report after every pass lets a run be judged by its first passes. DRT_END_ITER bounds the passes.
 set end_iter {}
 if { [info exists ::env(DRT_END_ITER)] } {
   set end_iter [list -droute_end_iter $::env(DRT_END_ITER)]
 }
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_iter
 
-write_db $level_dir/7_2_route.odb
-
+# A route with faults is kept under a name of its own, so that make never takes it for the stage's result.
 set violations 0
 if { [file exists $reports/route_drc.rpt] } {
   set stream [open $reports/route_drc.rpt]
@@ -39,5 +37,7 @@ set stream [open $reports/route_figures.txt w]
 puts $stream "router_violations $violations"
 close $stream
 if { $violations > 0 } {
+  write_db $level_dir/7_2_route_faults.odb
   error "detailed route left $violations violations, see $reports/route_drc.rpt"
 }
+write_db $level_dir/7_2_route.odb

@@ -39,21 +39,21 @@ foreach inst [$block getInsts] {
   incr cell_count
 }
 
-# outline at 50% utilization and an aspect of 1.6
-# Taps alternate between rows at 25 um, so a row holds one every 50 um, plus end caps at up to eight row ends.
-set utilization 0.5
-set aspect 1.6
-set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
-set tap_area [area_um2 $tap_master]
+# frozen outline
+# The core was sized once from the frozen netlist at 50% utilization and an aspect of 1.6, widened to four
+# columns of two data macros around a 20 um channel; that outline, 225.666 x 141.210 um of core inside
+# 2.16 um margins (229.986 x 145.530 um of die), is now fixed, so that the top and the locked die area
+# hold whatever the netlist does. A netlist that no longer fits at 60% stops the stage.
+set core_width 225.666
+set core_height 141.210
 set site_width 0.054
 set row_height 0.27
-set tap_total 0.0
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  set core_area [expr { ($cell_area + $tap_total + $macro_area) / $utilization }]
-  set core_width [expr { sqrt($core_area * $aspect) }]
-  set core_height [expr { $core_area / $core_width }]
-  set rows [expr { int($core_height / $row_height) }]
-  set tap_total [expr { $rows * ($core_width / 50.0 + 8) * $tap_area }]
+set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
+set tap_area [area_um2 $tap_master]
+set rows [expr { int($core_height / $row_height) }]
+set tap_total [expr { $rows * ($core_width / 50.0 + 8) * $tap_area }]
+if { ($cell_area + $tap_total + $macro_area) / ($core_width * $core_height) > 0.6 } {
+  error [format "the netlist needs %.1f um2, over 60%% of the frozen core" [expr { $cell_area + $tap_total + $macro_area }]]
 }
 
 # floor of four sub-bank columns
@@ -68,17 +68,9 @@ set state_height [expr { double([$state_master getHeight]) / $dbu }]
 set columns 4
 set min_channel 20.0
 set band 50.0
-set min_width [expr { $columns * (2 * $ram_width + $min_channel) }]
-set min_height [expr { $ram_height + $band }]
-if { $core_width < $min_width } {
-  set core_width $min_width
-  set core_height [expr { $core_area / $core_width }]
+if { $columns * (2 * $ram_width + $min_channel) > $core_width || $ram_height + $band > $core_height } {
+  error "the frozen core is too small for four columns with $min_channel um channels and a $band um band"
 }
-if { $core_height < $min_height } {
-  set core_height $min_height
-}
-set core_width [expr { ceil($core_width / $site_width) * $site_width }]
-set core_height [expr { ceil($core_height / $row_height) * $row_height }]
 
 # margins keep the pins outside the core, and a 2.16 um step puts the rows and the macro pins on their tracks
 set margin 2.16

@@ -81,10 +81,16 @@ $(PARTITION_DIR)/scan.hash: $(PARTITION_DIR)/3_pdn.odb flow/setup.tcl flow/scan_
 $(PARTITION_DIR)/4_scan.odb: $(PARTITION_DIR)/scan.hash
 	$(call run_stage,spm_partition,flow/scan_swap.tcl,scan_swap)
 
-$(PARTITION_DIR)/global.hash: $(PARTITION_DIR)/4_scan.odb flow/setup.tcl flow/global_place.tcl flow/band.tcl constraints/spm_partition.func.sdc $(SHARED_CONSTRAINTS) FORCE
+$(PARTITION_DIR)/global.hash: $(PARTITION_DIR)/4_scan.odb flow/setup.tcl flow/global_place.tcl constraints/spm_partition.func.sdc $(SHARED_CONSTRAINTS) FORCE
 	$(call write_stamp)
-$(PARTITION_DIR)/5_1_global.odb: $(PARTITION_DIR)/global.hash
+$(PARTITION_DIR)/5_0_global.odb: $(PARTITION_DIR)/global.hash
 	$(call run_stage,spm_partition,flow/global_place.tcl,global_place)
+
+$(PARTITION_DIR)/band.hash: $(PARTITION_DIR)/5_0_global.odb flow/setup.tcl flow/band_place.tcl flow/mouths.tcl flow/band.tcl \
+                            flow/spread.tcl constraints/spm_partition.func.sdc $(SHARED_CONSTRAINTS) FORCE
+	$(call write_stamp)
+$(PARTITION_DIR)/5_1_global.odb: $(PARTITION_DIR)/band.hash
+	$(call run_stage,spm_partition,flow/band_place.tcl,band_place)
 
 $(PARTITION_DIR)/stitch.hash: $(PARTITION_DIR)/5_1_global.odb flow/setup.tcl flow/scan_stitch.tcl FORCE
 	$(call write_stamp)
@@ -135,15 +141,15 @@ PARTITION_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 PARTITION_CELL_GDS = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 PARTITION_ROUTE_INPUTS = flow/setup.tcl flow/timing_figures.tcl constraints/spm_partition.func.sdc $(SHARED_CONSTRAINTS)
 
-.PHONY: cts-partition global-route-partition route-partition finish-partition gds-partition
+.PHONY: cts-partition global-route-partition route-partition route-repair-partition finish-partition gds-partition
 
-# $(1) stage script, $(2) more settings of its environment
+# $(1) stage script, $(2) more settings of its environment, $(3) log name if not the script's
 define run_partition_stage
 	@mkdir -p $(PARTITION_DIR)/logs
-	@echo "spm_partition: $(1) at both corners"
+	@echo "spm_partition: $(1) at both corners $(2)"
 	@$(2) CORNERS='slow fast' LEVEL=spm_partition LEVEL_DIR=$(PARTITION_DIR) FLOW_SDC=constraints/spm_partition.func.sdc \
-	  FLOW_HOME=$(FLOW_HOME) $(PINNED) $(OPENROAD) flow/$(1).tcl > $(PARTITION_DIR)/logs/$(1).log 2>&1 \
-	  || (grep -v 'STA-1111\|STA-1140\|STA-1212' $(PARTITION_DIR)/logs/$(1).log | tail -5; exit 1)
+	  FLOW_HOME=$(FLOW_HOME) $(PINNED) $(OPENROAD) flow/$(1).tcl > $(PARTITION_DIR)/logs/$(or $(3),$(1)).log 2>&1 \
+	  || (grep -v 'STA-1111\|STA-1140\|STA-1212' $(PARTITION_DIR)/logs/$(or $(3),$(1)).log | tail -5; exit 1)
 endef
 
 cts-partition: $(PARTITION_DIR)/6_cts.odb
@@ -170,7 +176,19 @@ $(PARTITION_DIR)/route.hash: $(PARTITION_DIR)/7_1_grt.odb flow/detail_route.tcl 
 $(PARTITION_DIR)/7_2_route.odb: $(PARTITION_DIR)/route.hash
 	$(call run_partition_stage,detail_route)
 
-$(PARTITION_DIR)/finish.hash: $(PARTITION_DIR)/7_2_route.odb flow/finish.tcl $(PARTITION_ROUTE_INPUTS) FORCE
+# repair on extracted wires, func mode and then hold in shift mode, each from a fresh extraction
+route-repair-partition: $(PARTITION_DIR)/7_3_repair.odb
+
+$(PARTITION_DIR)/repair.hash: $(PARTITION_DIR)/7_2_route.odb flow/route_repair.tcl flow/extract.tcl \
+                              constraints/spm_partition.shift.sdc $(PARTITION_ROUTE_INPUTS) FORCE
+	$(call write_stamp)
+$(PARTITION_DIR)/7_3_repair.odb: $(PARTITION_DIR)/repair.hash
+	$(call run_partition_stage,extract,EXTRACT_DB=$(PARTITION_DIR)/7_2_route.odb EXTRACT_SPEF=$(PARTITION_DIR)/route_repair_func,extract_func)
+	$(call run_partition_stage,route_repair,ROUTE_REPAIR_MODE=func,route_repair_func)
+	$(call run_partition_stage,extract,EXTRACT_DB=$(PARTITION_DIR)/7_3_repair.odb EXTRACT_SPEF=$(PARTITION_DIR)/route_repair_shift,extract_shift)
+	$(call run_partition_stage,route_repair,ROUTE_REPAIR_MODE=shift SHIFT_SDC=constraints/spm_partition.shift.sdc,route_repair_shift)
+
+$(PARTITION_DIR)/finish.hash: $(PARTITION_DIR)/7_3_repair.odb flow/finish.tcl $(PARTITION_ROUTE_INPUTS) FORCE
 	$(call write_stamp)
 $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/finish.hash
 	$(call run_partition_stage,finish)

@@ -14,9 +14,10 @@ if { $level eq "spm_partition" } {
 # At the top the cells fill under 5% of the free area and the demand comes from the buses between fixed
 # partition pins, which cell inflation cannot relieve. There the routability mode ran nine rounds in
 # 40 minutes without the overflow falling below 800, so the top is placed for timing alone.
+# The partition's band steps follow in a stage of their own (flow/band_place.tcl).
 if { $level eq "spm_partition" } {
   global_placement -timing_driven -routability_driven -density 0.6
-  source $flow_dir/band.tcl
+  write_db $level_dir/5_0_global.odb
 } else {
   source $flow_dir/hub.tcl
   global_placement -timing_driven -density 0.6
@@ -29,6 +30,5 @@ if { $level eq "spm_partition" } {
   foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
   }
+  write_db $level_dir/5_1_global.odb
 }
-
-write_db $level_dir/5_1_global.odb

@@ -50,7 +50,7 @@ write_timing_figures $reports/grt_before_repair.txt
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 30 -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 global_route -start_incremental
 detailed_placement

@@ -11,6 +11,14 @@ if { $level eq "spm_partition" } {
   source $flow_dir/spares.tcl
 }
 
+# output ports driven from a buffer at the pin
+# A partition's output pins feed wires of the top: the neighbours' ring inputs and the hub's return data.
+# Driven straight from a flop across the band, the ring outputs reached the next partition with up to 469 ps
+# of slew (run p11). buffer_ports puts one buffer at each output pin, and later repair keeps it.
+if { $level eq "spm_partition" } {
+  buffer_ports -outputs
+}
+
 # electrical repair and legal placement
 # scan_en and test_mode are held at 0 by case analysis in the functional SDC, which hides their nets from
 # repair_design. The hold is lifted while the design is repaired, so the scan enable gets its buffer tree.
@@ -26,6 +34,8 @@ estimate_parasitics -placement
 set repair_options {}
 if { $level eq "spm_top" } {
   set repair_options {-repair_tns 0}
+} else {
+  set repair_options {-skip_buffer_removal}
 }
 repair_timing -setup {*}$repair_options
 source $flow_dir/vt_mix.tcl

@@ -1,0 +1,126 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/timing_figures.tcl
+
+# repair on the routed partition
+# Global-route estimates read the routed partition 40 ps too well (run p11), so setup, hold in both modes,
+# slew and capacitance are repaired once more on extracted wires. Only the touched nets are routed again:
+# every cell that was there before is locked while the legalizer places the new and resized ones, and the
+# wires of each net whose pins changed or moved are removed before the incremental routes. The stage runs
+# twice: in func mode from the routed database, then in shift mode, with the shift-mode SDC as FLOW_SDC, on
+# its own result, for hold alone.
+set mode $::env(ROUTE_REPAIR_MODE)
+if { $mode eq "shift" } {
+  set ::env(FLOW_SDC) $::env(SHIFT_SDC)
+}
+set ::clock_tree_built 1
+set reports $level_dir/reports
+if { $mode eq "func" } {
+  open_stage $level_dir/7_2_route.odb
+} else {
+  open_stage $level_dir/7_3_repair.odb
+}
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M5 -clock M4-M5
+set block [ord::get_db_block]
+
+# extracted wires, from a session of their own, since extraction drops the router's patches from the database
+foreach corner $corners {
+  read_spef -corner $corner $level_dir/route_repair_${mode}_$corner.spef
+}
+write_timing_figures $reports/route_repair_${mode}_before.txt
+
+# cells and their places before repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# slew, capacitance, setup and hold in func mode, hold alone in shift mode
+if { $mode eq "func" } {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+}
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# new and resized cells placed, the rest held
+set added 0
+set resized 0
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    incr added
+    continue
+  }
+  if { [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
+    incr resized
+    continue
+  }
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net on a new, resized or moved cell
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts [format "route repair: %d cells added, %d resized, %d nets to route again" $added $resized [dict size $touched]]
+global_route -end_incremental
+
+# touched nets routed, fill restored
+set fill_masters {}
+foreach tag {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$tag
+  }
+}
+detailed_route -output_drc $reports/route_repair_${mode}_drc.rpt -verbose 1
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+set violations 0
+if { [file exists $reports/route_repair_${mode}_drc.rpt] } {
+  set stream [open $reports/route_repair_${mode}_drc.rpt]
+  set violations [regexp -all {violation type:} [read $stream]]
+  close $stream
+}
+set stream [open $reports/route_repair_${mode}_counts.txt w]
+puts $stream "cells_added $added"
+puts $stream "cells_resized $resized"
+puts $stream "nets_rerouted [dict size $touched]"
+puts $stream "router_violations $violations"
+close $stream
+if { $violations > 0 } {
+  file delete $level_dir/7_3_repair.odb
+  write_db $level_dir/7_3_repair_faults.odb
+  error "the repair's detailed route left $violations violations, see $reports/route_repair_${mode}_drc.rpt"
+}
+write_db $level_dir/7_3_repair.odb

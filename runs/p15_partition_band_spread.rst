@@ -1,0 +1,63 @@
+Partition: the band spread, output buffers at the pins and a repair stage after routing
+=====================================================================================
+
+Runs p11 and p14 stalled in the detailed router with 90% of the last faults
+in four 10 um squares of the band, at (90, 100), (90, 110), (130, 100) and
+(130, 110) um. Run p14's placement had 520 to 533 cells there, 59% to 73% of
+each square's area: the write and read selects of all four sub-banks, which
+global placement draws to the middle between the four port queues, the middle
+ports' return buffers and queues, and the cells that the band step lifts out
+of the middle channels at their own x.
+
+Changes
+-------
+
+- ``flow/floorplan_partition.tcl`` takes the frozen outline, 225.666 x
+  141.210 um of core, and stops if the netlist needs over 60% of it.
+- The partition's global placement writes ``5_0_global.odb``, and a stage of
+  its own (``flow/band_place.tcl``) runs the band steps on it:
+  ``flow/mouths.tcl`` moves every sub-bank cell that global placement left in
+  the band outside its own column over that column (1,496 cells), the band step
+  lifts the port logic out of the channels as before (1,215 cells), and
+  ``flow/spread.tcl`` runs global placement again from that placement at a
+  target density of 0.55, with hard blockages over the four channels, the
+  cells below the macro tops fixed, and the cells that drive output ports
+  (up to three stages back from the pin, 1,681 cells) fixed beside their pins.
+- ``flow/place.tcl``: ``buffer_ports -outputs`` puts a buffer at every output
+  pin (569), and setup repair at placement, tree and global route keeps
+  buffers (``-skip_buffer_removal``) so that they stay.
+- ``flow/route_repair.tcl`` and ``flow/extract.tcl``: a repair stage on the
+  routed database (below).
+- ``flow/detail_route.tcl`` writes a route with faults as
+  ``7_2_route_faults.odb``, so that make never takes it for the stage's result.
+
+The band spread, judged at placement and global route
+-----------------------------------------------------
+
+Each variant ran from the same global placement. The overflow and wire length
+are those of a global route of three rounds on the unrepaired, untreed
+placement, which serves to compare variants; the densest square is the
+largest share of a 10 um square covered by cells.
+
+============================= ============ ============== ==========
+Variant                       Wire length  Overflow after Densest
+                              (um)         three rounds   square
+============================= ============ ============== ==========
+band step alone (run p14)     451,919      2,285          73% placed
+spread at 0.55                456,225      2,370
+sub-bank moves, spread 0.55   455,748      2,363          56%
+spread at 0.45                479,313      3,185
+sub-bank moves, spread 0.45   480,763      3,167          44%
+============================= ============ ============== ==========
+
+The first full run took the sub-bank moves with a spread at 0.45. Spread with
+the rest, the output registers moved up to 30 um from their pins, and the
+placement stage ended at -118.8 ps on 200 output ports against the 150 ps
+that the output budget leaves inside the partition; with the cells that drive
+output ports fixed, it ended at -9.8 ps (``port0_req_credit``), with the
+densest square at 48.6%. Its global route then ran 30 rounds and started
+again with a clock net's rule dropped (GRT-0273) without removing the
+overflow, and was stopped: the spread at 0.45 makes 6% more wire, on M2 and M4,
+the band's only horizontal layers. The three-round routes above show that,
+and that the sub-bank moves cost nothing at this stage. The flow keeps both
+steps with a target of 0.55.
