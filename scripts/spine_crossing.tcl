@@ -156,6 +156,7 @@ proc endpoint { object kind } {
       return [expr { [llength $parts] > 2 ? "hub [lindex $parts 1]" : "hub" }]
     }
     {^u_port_} { return port }
+    {^u_return_merge_} { return merge }
     {^u_ring} { return ring }
     {^(gen_partition_reset|u_reset)} { return reset }
   }
@@ -185,6 +186,18 @@ proc classify { driver loads } {
   }
   if { $from eq "rdata" && "hub u_response_select" in $loads } {
     return "partition read data to hub response select"
+  }
+  if { $from eq "rdata" && "merge" in $kinds } {
+    return "partition read data to return merge"
+  }
+  if { $from eq "merge" && $kinds eq "merge" } {
+    return "return merge row to column stage"
+  }
+  if { $from eq "merge" && "hub" in $kinds } {
+    return "return merge to hub"
+  }
+  if { $from eq "hub" && "merge" in $kinds } {
+    return "hub index to return merge"
   }
   if { $from eq "status" && $kinds eq "hub" } {
     return "partition credit and status to hub"
@@ -374,6 +387,10 @@ foreach layer $layers {
 
 set order {
   "partition read data to hub response select"
+  "partition read data to return merge"
+  "return merge row to column stage"
+  "return merge to hub"
+  "hub index to return merge"
   "hub request broadcast to partitions"
   "hub pop to partitions"
   "partition credit and status to hub"
