@@ -20,7 +20,9 @@ if { $level eq "spm_partition" } {
   write_db $level_dir/5_0_global.odb
 } else {
   source $flow_dir/hub.tcl
-  global_placement -timing_driven -density 0.6
+  # The timing-driven step keeps its net weights and drops its buffers: with the return merge's stages it
+  # had kept 1,520 um2 of them (+36% of the cell area), and the placer then diverged (GPL-0307, run t31).
+  global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
 
   # The hub fences serve global placement alone. Repair buffers join no group and the legalizer keeps
   # every other cell out of a fence, so the fences are removed before the buffers of the hub's nets come.

@@ -1,0 +1,57 @@
+Top: the return merge, judged at placement and global route
+==========================================================
+
+Run t29's detailed router left 44% of its 35,011 faults at the hub, and the
+crossing count of its global route (``runs/t29_spine_crossing.txt``) found
+3,269 and 3,310 nets across the west and east edges of the hub fences, 57% of
+them return data: every hub took eight 128-bit buses, one from each
+partition. The top's third revision splits each port's 8 to 1 select into
+row and column stages along the spine (*Return merge* in the specification,
+review rows T1 to T5), so that each half of the partitions brings one bus into
+the hub. The change was proven equivalent at the hub response register by
+k-induction, and the bench, mutants and coverage pass on it.
+
+The top was synthesized, placed and routed globally on the partition's
+placed views of run p14, in a build folder of its own, 4 threads. Global
+placement diverged once (GPL-0307) after its timing-driven step had kept
+1,520 um2 of buffers (+36% of the cell area); it converged with
+``-keep_resize_below_overflow 0``, which leaves the timing-driven step its net
+weights and drops its buffers (not yet in the committed flow).
+
+====================================== ================== ==================
+Figure                                 run t29 (second    run t31 (third
+                                       revision)          revision)
+====================================== ================== ==================
+synthesized cells                      23,337             29,135
+flops                                  4,726              4,722
+placed cells (without taps)            44,076             47,118
+placement setup, worst slack           +69.3 ps           not recorded
+setup on the placed top with global    not recorded       +1.9 ps
+route's wires
+global route overflow                  0                  0
+nets across the hub's west edge        3,269              1,929
+nets across the hub's east edge        3,310              1,918
+of them return data (west / east)      1,876 / 1,900      438 / 455 into the
+                                                          hub, 97 / 84 between
+                                                          stages
+M2 / M4 / M6 tracks used, west edge    46 / 58 / 36%      44 / 28 / 2%
+M2 / M4 / M6 tracks used, east edge    45 / 64 / 33%      34 / 39 / 3%
+====================================== ================== ==================
+
+Run t29's crossing count was taken after the tree and its repairs, run t31's
+on the placed top; both from ``scripts/spine_crossing.tcl`` on the global
+router's guides. The nets across each hub edge fall by 41%, and M4, the
+fullest layer there, from 58 to 64% of its tracks to 28 to 39%. The return
+data leaves the partitions' pins into the row stages, which stand in the
+spine beside their columns, and 438 and 455 merged nets reach the hub. M2
+now carries most of the crossing nets (1,241 and 974), with M6 nearly empty,
+so the layer assignment, not the spine's height, is what the router meets
+next.
+
+The synthesized top grows by 5,798 cells, since each 2 to 1 stage maps to an
+AND2 and an AO21 a bit; the flop count falls by 4, as synthesis had recoded
+the old index register one-hot.
+
+Not run: the tree and detailed routing on the third revision (started at the
+end of the session on the hand-off views of run p11), flat timing and
+sign-off.

@@ -45,6 +45,7 @@ the densest part at its middle.
 | Partition, routed in four passes and extracted (3,561 router faults left) | setup 0, hold 0 | setup -40.8 ps (230 endpoints), hold -19.8 ps at SS and -12.4 ps at FF (1 endpoint) | p11 |
 | Top after the tree | setup 0, hold 0 | setup +52.1 ps, hold +29.8 ps at SS and +8.0 ps at FF; shift-mode hold +31.1 ps at SS and +10.1 ps at FF | t29 |
 | Top with globally routed wires, after repair | setup 0, hold 0, no overflow | setup +53.7 ps, hold +31.3 ps at SS and +10.0 ps at FF, no overflow | t29 |
+| Nets across each edge of the hub fences at global route | (routability of the spine) | 1,929 and 1,918 with the return merge (third revision, placed top); 3,269 and 3,310 before | t31, t29 |
 | Top, one router pass (54,657 faults left) and extracted | setup 0, hold 0 | setup -120.1 ps (34 endpoints), hold -221.7 ps at SS and -321.1 ps at FF | t26, t27 |
 | Scan shift through the routed netlists | every chain intact | partition 8 chains, 4,709 flops; top 72 chains, 42,398 flops | p12, t27 |
 | Top setup at SS, func, placed | WNS no worse than -47 ps | +69.3 ps worst slack, no failing endpoint | t29 |
@@ -52,11 +53,11 @@ the densest part at its middle.
 | Read latency | at most 8 cycles | 8 | bench `workload` |
 | One port into one partition | one line a cycle | 1,000 lines per 1,000 cycles | bench `streams` |
 | Partition cells | about 21,000 | 23,103 synthesized, 25,275 placed | p08, p09 |
-| Top cells | about 15,000 | 22,960 synthesized, 44,076 placed; the tree stage adds 1,334 port buffers | t07, t29 |
+| Top cells | about 29,000 (specification, *Top size*) | third revision: 29,135 synthesized, 47,118 placed; second revision: 22,960 synthesized, 44,076 placed | t31, t29 |
 | Macros | 96 | 96 (8 data and 4 state macros in each partition) | synthesis |
-| Flops | at most 4,800 a level (8 chains of 600) | partition 4,709, top 4,727 | p08, t07 |
+| Flops | at most 4,800 a level (8 chains of 600) | partition 4,709, top 4,722 (third revision) | p08, t31 |
 | Scan chains | 8 a level, at most 600 flops | partition 588 to 589, top 590 to 591 | p08, t07 |
-| Partition utilization | 50% | 49.9% at the floorplan, 50.5% placed | p09 |
+| Partition utilization | 50% | 49.9% at the floorplan, 51.1% placed | p09, p15 |
 | Partition outline | aspect about 1:1.6 | 229.986 x 145.530 um (1:1.58), core 225.666 x 141.210 um | p09 |
 | Top outline | two rows of four, channels at most 12 um | 963.360 x 412.128 um (397,027.6 um2), channels 10.8 um, spine 110 um | t29 |
 | SLVT share | at most 32% | routed: partition 26.4%, top 17.6% | p12, t26 |
