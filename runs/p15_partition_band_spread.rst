@@ -61,3 +61,49 @@ overflow, and was stopped: the spread at 0.45 makes 6% more wire, on M2 and M4,
 the band's only horizontal layers. The three-round routes above show that,
 and that the sub-bank moves cost nothing at this stage. The flow keeps both
 steps with a target of 0.55.
+
+The run at 0.55
+---------------
+
+From the same global placement, 10 threads pinned for the tree, global
+route and detailed route:
+
+======================================= ==================== ====================
+Figure (SS unless named)                run p14              run p15
+======================================= ==================== ====================
+densest 10 um square, placed            73%                  56%
+output buffers at the pins              none                 569
+tree stage setup / hold                 -3.1 / +10.5 ps      -26.1 / +10.0 ps
+flop clock spread after the tree        54.0 ps              48.9 ps
+global route, rounds to no overflow     10                   28
+global route setup before repair        -107.4 ps (712)      -248.2 ps (955)
+global route setup / hold after repair  -22.6 ps (3) /       -63.1 ps (491) /
+                                        +20.6, +1.9 ps FF    +7.7, +1.9 ps FF
+router faults after pass 0 (its count)  15,056               18,395
+after pass 1 (report)                   7,741                5,294
+densest square after pass 1             1,364 (run p11)      365
+======================================= ==================== ====================
+
+The router's faults after its second pass are spread over the band's middle
+(x 90 to 150 um, y 80 to 140 um) instead of four squares, the densest holding
+365 where run p11 had 1,364. The price is paid in timing: global route needed
+28 rounds to remove its overflow, and the detours cost setup at the write data
+of the far sub-banks' macros (port 3's queue to sub-bank 0, -243 ps with the
+repair's 30 ps margin before repair). A variant without the sub-bank moves
+(spread at 0.55 alone, in a folder of its own) read -209.2 ps at 894 endpoints
+before repair against -248.2 ps at 955, so the spread, not the moves, makes
+the detours.
+
+The repair stage after detailed routing
+---------------------------------------
+
+``flow/route_repair.tcl`` was tried in func mode on a copy of run p11's routed
+database (with its 3,561 router faults), from an extraction in a session of
+its own (``flow/extract.tcl``), with the detailed route of the touched nets
+left out. Its figures before repair equal run p11's finish stage (setup
+-40.8 ps at 230 endpoints, hold -19.8 ps), so the extraction path reads the
+same network. Repair inserted 187 buffers on 153 slew violations, took setup
+to an estimated -6.1 ps (``port0_req_credit``) and mended four hold misses;
+196 cells were added and 57 resized, and 501 nets lost their wires for the
+incremental route. The detailed route of those nets and the shift-mode pass
+have not run yet.
