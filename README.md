@@ -43,6 +43,8 @@ the densest part at its middle.
 | Partition setup at SS, func, placed | WNS no worse than -47 ps (5% of 0.943 ns) | +1.4 ps worst slack, no failing endpoint | p09 |
 | Partition setup and hold after the tree, global route | setup 0 at sign-off, hold 0 | setup -16.2 ps (5 endpoints), hold +9.7 ps at FF | p10 |
 | Partition, routed in four passes and extracted (3,561 router faults left) | setup 0, hold 0 | setup -40.8 ps (230 endpoints), hold -19.8 ps at SS and -12.4 ps at FF (1 endpoint) | p11 |
+| Partition with the band spread, global route after repair | setup 0, hold 0, no overflow | setup -63.1 ps (491 endpoints), hold +7.7 ps at SS and +1.9 ps at FF, no overflow after 28 rounds | p15 |
+| Partition detailed route | no router fault | 5,294 faults after the second pass (run p14: 7,741), densest 10 um square 365 | p15 |
 | Top after the tree | setup 0, hold 0 | setup +52.1 ps, hold +29.8 ps at SS and +8.0 ps at FF; shift-mode hold +31.1 ps at SS and +10.1 ps at FF | t29 |
 | Top with globally routed wires, after repair | setup 0, hold 0, no overflow | setup +53.7 ps, hold +31.3 ps at SS and +10.0 ps at FF, no overflow | t29 |
 | Nets across each edge of the hub fences at global route | (routability of the spine) | 1,929 and 1,918 with the return merge (third revision, placed top); 3,269 and 3,310 before | t31, t29 |
@@ -57,7 +59,7 @@ the densest part at its middle.
 | Macros | 96 | 96 (8 data and 4 state macros in each partition) | synthesis |
 | Flops | at most 4,800 a level (8 chains of 600) | partition 4,709, top 4,722 (third revision) | p08, t31 |
 | Scan chains | 8 a level, at most 600 flops | partition 588 to 589, top 590 to 591 | p08, t07 |
-| Partition utilization | 50% | 49.9% at the floorplan, 51.1% placed | p09, p15 |
+| Partition utilization | 50% | 49.9% at the floorplan, 50.5% placed | p09 |
 | Partition outline | aspect about 1:1.6 | 229.986 x 145.530 um (1:1.58), core 225.666 x 141.210 um | p09 |
 | Top outline | two rows of four, channels at most 12 um | 963.360 x 412.128 um (397,027.6 um2), channels 10.8 um, spine 110 um | t29 |
 | SLVT share | at most 32% | routed: partition 26.4%, top 17.6% | p12, t26 |
@@ -68,53 +70,47 @@ the densest part at its middle.
 | Static IR drop | 1.0% partition, 2.0% top | partition passes; top 0.99% on VDD and 0.92% on VSS | p12, t28 |
 
 The table's figures come from the runs named, made between commits 0553d20
-and the commit that records run t29. Timing figures rest on the macros'
+and the commit that records runs p15 and t31. Timing figures rest on the macros'
 typical-only timing views with a 10% derate; those of placement, the tree and
 global route rest on wire estimates, and only the rows that name extraction
 or flat timing on routed levels come from extracted wires.
 
 ## State
 
-Closed: the specification and interface with both design reviews, the
-protocol models, the RTL of both levels in its second revision, frozen at
-commit 56cc1aa (see the specification's *RTL freeze*), the testbench (every
-run passes, mutants and coverage meet their bars at both levels and run in
-CI), constraints for both modes, placement of both levels within 5% of the
-period, global routing of both levels without overflow, the partition's clock
-tree in SLVT, a top clock tree stage with shift-mode hold repair, a
-four-state simulation after reset, a scan shift simulation that passes through
-every chain of both routed levels and fails on a broken one, and a flat timing
-script that fails on its bad inputs and has run on both routed levels.
+Closed: the specification and interface with their design reviews, the
+protocol models, the partition's RTL in its second revision (frozen at commit
+56cc1aa, see the specification's *RTL freeze*), the top's RTL in its third
+revision with the return merge (*Return merge*; proven equivalent at the hub
+response register by k-induction), the testbench (every run passes, mutants
+and coverage meet their bars at both levels and run in CI), constraints for
+both modes, placement of both levels within 5% of the period, global routing
+of both levels without overflow, the partition's clock tree in SLVT, a top
+clock tree stage with shift-mode hold repair, a four-state simulation after
+reset, a scan shift simulation that passes through every chain of both routed
+levels and fails on a broken one, and a flat timing script that fails on its
+bad inputs and has run on both routed levels. The ECO revision (the DMA
+starvation guard) is specified, and its RTL, reference model and bench
+patches in `eco/` pass every bench run with five guard runs that fail on the
+base RTL, and kill nine of ten mutants of the guard (one argued equivalent).
 
-Open: both levels have been routed, extracted, streamed to GDS and run
-through sign-off, but neither route is clean. The partition's detailed route
-stopped after four passes with 3,561 router faults, 78% of them in four 10 um
-squares of the band above the middle channels' mouths (run p11); its whole
-sign-off run (run p12) passes 22 checks and leaves routing, drc, lvs, slack,
-clocks and electrical open. The top's whole sign-off run on its first routed
-database (one router pass, run t26) ends FAIL with 21 checks passed (run t28):
-drc counts 27,334 markers where the router's faults remain, and routing, lvs,
-slack, clocks and electrical stay open; levels and record fail until the
-partition is signed off and the top's figures are recorded. Each miss stands
-in `signoff/pending` with its figure. The spine has since grown from 80 to
-110 um, which lowers the routed guides' peak east-west share at the hub from
-86/82/79% to 66/72/43% on M2/M4/M6; the top's ring reset stages are tapped
-from their own ring_clk columns and every port keeps its buffer (run t29,
-routed globally without overflow at +53.7 ps; the router's first pass ended
-with 90,738 faults by its own count, against 144,290 at 80 um, its second with
-35,011 in its report, 44% at the hub and 36% along the north row's pin edge,
-and the run was stopped in its third pass).
-Flat timing of the routed levels meets both skew limits (89.4 ps block-wide,
-61.9 ps in a partition at SS) and misses insertion, 660.4 ps against 595, as
-the routed trunk reaches the partition pins at 387 to 397 ps (run t28). The
-partition's ring outputs reach the neighbouring partitions' pins with 330 ps
-of slew, from drivers deep inside the partition (run t29 at global route).
-The flow has no working repair stage after detailed routing: a trial (run
-p13) repaired the partition's extracted setup to an estimated -6.1 ps but its
-route of the changed nets failed. The partition's request and pop budgets
-rest on a spine delay of 0.35 ps/um, and the routed top measured 0.8 ps/um
-(run t06); the top still met them with routed wires (runs t07, t29). The DMA
-starvation guard is not made. The design is not signed off.
+Open: neither level's route is clean, and neither level is signed off. The
+partition's band is now spread after global placement (run p15): its densest
+10 um square falls from 73% to 56%, every output pin has a buffer, and the
+detailed router's second pass leaves 5,294 faults (run p14: 7,741), spread over
+the band's middle instead of four squares; that route is still running at the
+end of the record, and its global route reads setup -63.1 ps after repair,
+because the band needed 28 rounds of global route, with detours. A repair
+stage after detailed routing is in the flow and has run on a copy of run
+p11's database up to the route of its touched nets. The top's third revision
+brings each half's return data into the hub as one bus, and 41% fewer nets
+cross the hub's edges at global route (1,929 and 1,918 against 3,269 and
+3,310, run t31); it has not been routed in detail. The whole sign-off runs of
+record are the partition's run p12 (22 checks passed; routing, drc, lvs,
+slack, clocks and electrical open) and the top's run t28 (21 passed). Flat
+timing of the routed levels meets both skew limits and misses insertion,
+660.4 ps against 595 (run t28). Each miss stands in `signoff/pending` with its
+figure. The ECO has not been applied to a routed database, and no hand-off
+view of a signed-off level exists.
 
 ## Tools
 
