@@ -52,6 +52,34 @@ The synthesized top grows by 5,798 cells, since each 2 to 1 stage maps to an
 AND2 and an AO21 a bit; the flop count falls by 4, as synthesis had recoded
 the old index register one-hot.
 
-Not run: the tree and detailed routing on the third revision (started at the
-end of the session on the hand-off views of run p11), flat timing and
-sign-off.
+After the tree and global route
+------------------------------
+
+The tree stage and global route with its repair then ran on the partition's
+hand-off views of run p11 (4 threads), as run t29 did:
+
+======================================= ================== ==================
+Figure (SS unless named)                run t29            run t31
+======================================= ================== ==================
+tree stage: partition pins, latest      331 / 588 ps       331 / 588 ps
+flop, block-wide skew at the top's      64 ps              80 ps
+flops (estimate)
+global route overflow                   0                  0
+setup / hold after repair               +53.7 / +31.3 ps,  +53.7 / +29.3 ps,
+                                        +10.0 ps FF        +8.3 ps FF
+M2 / M4 / M6 use of the whole top       39.7 / 24.0 /      35.1 / 16.3 /
+                                        10.6%              2.7%
+guide share, peak 20 um bin of the      66 / 72 / 43%      59 / 43 / 34%
+spine, M2 / M4 / M6
+nets across the hub's west / east edge  3,269 / 3,310      1,942 / 1,929
+placed cells after global route         49,742             53,282
+(without taps)
+======================================= ================== ==================
+
+The tree stage's setup before repair read -715.5 ps at 40 endpoints, led by
+``ring_out_valid``, which partition 7 drove to the top's port over an
+unbuffered 183 fF wire; the stage's repair left one endpoint at -621.3 ps
+there, and global route's repair closed it. The guide shares come from
+``scripts/guide_demand.py`` over the spine in 20 um bins.
+
+Not run: detailed routing of the third revision, flat timing and sign-off.

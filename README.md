@@ -47,7 +47,7 @@ the densest part at its middle.
 | Partition detailed route | no router fault | 5,294 faults after the second pass (run p14: 7,741), densest 10 um square 365 | p15 |
 | Top after the tree | setup 0, hold 0 | setup +52.1 ps, hold +29.8 ps at SS and +8.0 ps at FF; shift-mode hold +31.1 ps at SS and +10.1 ps at FF | t29 |
 | Top with globally routed wires, after repair | setup 0, hold 0, no overflow | setup +53.7 ps, hold +31.3 ps at SS and +10.0 ps at FF, no overflow | t29 |
-| Nets across each edge of the hub fences at global route | (routability of the spine) | 1,929 and 1,918 with the return merge (third revision, placed top); 3,269 and 3,310 before | t31, t29 |
+| Nets across each edge of the hub fences at global route | (routability of the spine) | 1,942 and 1,929 with the return merge (third revision, after the tree); 3,269 and 3,310 before | t31, t29 |
 | Top, one router pass (54,657 faults left) and extracted | setup 0, hold 0 | setup -120.1 ps (34 endpoints), hold -221.7 ps at SS and -321.1 ps at FF | t26, t27 |
 | Scan shift through the routed netlists | every chain intact | partition 8 chains, 4,709 flops; top 72 chains, 42,398 flops | p12, t27 |
 | Top setup at SS, func, placed | WNS no worse than -47 ps | +69.3 ps worst slack, no failing endpoint | t29 |
@@ -103,8 +103,8 @@ because the band needed 28 rounds of global route, with detours. A repair
 stage after detailed routing is in the flow and has run on a copy of run
 p11's database up to the route of its touched nets. The top's third revision
 brings each half's return data into the hub as one bus, and 41% fewer nets
-cross the hub's edges at global route (1,929 and 1,918 against 3,269 and
-3,310, run t31); it has not been routed in detail. The whole sign-off runs of
+cross the hub's edges at global route (1,942 and 1,929 against 3,269 and
+3,310, run t31; setup +53.7 ps, hold +8.3 ps at FF); it has not been routed in detail. The whole sign-off runs of
 record are the partition's run p12 (22 checks passed; routing, drc, lvs,
 slack, clocks and electrical open) and the top's run t28 (21 passed). Flat
 timing of the routed levels meets both skew limits and misses insertion,
