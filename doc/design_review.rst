@@ -419,8 +419,8 @@ same way after the top's detailed router stalled at the hub (run t29).
      - A k-induction proof (SymbiYosys, yices and z3, depth 8) that one
        port's hub response register and valid equal the second revision's in
        every cycle, which fails on three broken copies of the merge; bench
-       (all 12 runs). Setup at the top's placement and global route is not
-       yet run.
+       (all 12 runs). Setup with global route's wires after the tree: +53.7
+       ps (run t31).
    * - T3
      - moderate
      - A column stage placed in the channel between its two columns sends
@@ -429,7 +429,9 @@ same way after the top's detailed router stalled at the hub (run t29).
      - The column stage is placed on the way from the inner column to the
        hub, and only the half stage stands in the hub fence.
      - Crossing count at the hub edges at the top's global route
-       (``scripts/spine_crossing.tcl``), not yet run on the third revision.
+       (``scripts/spine_crossing.tcl``): 1,942 and 1,929 nets against 3,269
+       and 3,310 before, of them 422 and 456 merged return nets into the hub
+       (run t31).
    * - T4
      - minor
      - The plan gave 4,096 return nets as 57% of the 3,300 nets at one hub
