@@ -26,7 +26,9 @@ if { [info exists ::env(DRT_END_ITER)] } {
 }
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_iter
 
-# A route with faults is kept under a name of its own, so that make never takes it for the stage's result.
+# The last faults are left to the repair stage, whose own detailed route must end without any, so the route
+# is written whatever its count, and the count goes to the stage's figures.
+write_db $level_dir/7_2_route.odb
 set violations 0
 if { [file exists $reports/route_drc.rpt] } {
   set stream [open $reports/route_drc.rpt]
@@ -36,8 +38,4 @@ if { [file exists $reports/route_drc.rpt] } {
 set stream [open $reports/route_figures.txt w]
 puts $stream "router_violations $violations"
 close $stream
-if { $violations > 0 } {
-  write_db $level_dir/7_2_route_faults.odb
-  error "detailed route left $violations violations, see $reports/route_drc.rpt"
-}
-write_db $level_dir/7_2_route.odb
+puts "detailed route left $violations violations for the repair stage"

@@ -86,6 +86,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The nets of the detailed route's last faults lose their wires too, so that they are routed again.
+set faulted 0
+if { $mode eq "func" && [file exists $reports/route_drc.rpt] } {
+  set stream [open $reports/route_drc.rpt]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "the route's fault report names $name, which the database does not hold"
+    }
+    if { ![$net isSpecial] && ![dict exists $touched $name] } {
+      dict set touched $name $net
+      incr faulted
+    }
+  }
+  close $stream
+}
+puts "route repair: $faulted nets of the detailed route's faults routed again"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
