@@ -18,12 +18,13 @@ return buffers and a ring node.
 
 ![Routed partition](doc/images/partition_routed.png)
 
-The picture is the partition of run p11 after four passes of the detailed
-router, with its cells drawn and its wires, fill and supply hidden: eight data
-macros in four columns along the south edge, the state macros in the channels'
-north ends, and the port logic in the band along the spine edge to the north.
-The two bright patches at the mouths of the middle channels are the densest
-cells, where 78% of the router's remaining faults lie.
+The picture is the partition of run p15 after its detailed route, which
+ended with one fault, drawn with its signal wires (supply and cells hidden):
+eight data macros in four columns along the south edge, the channels between
+them with the sub-banks' logic and wires, the band along the spine edge to the
+north, where the port logic's wires run east and west, and the ring pins on
+the short edges. In run p11 the band's middle held 78% of the router's remaining
+faults in four 10 um squares.
 
 ![Routed top, the spine at the hub](doc/images/top_routed_spine.png)
 
