@@ -117,3 +117,19 @@ to an estimated -6.1 ps (``port0_req_credit``) and mended four hold misses;
 196 cells were added and 57 resized, and 501 nets lost their wires for the
 incremental route. The detailed route of those nets and the shift-mode pass
 have not run yet.
+
+The repair stage on run p15's route
+-----------------------------------
+
+The repair stage ran in func mode on the route with its one fault
+(``make -o build/spm_partition/7_2_route.odb route-repair-partition``, 12
+threads). Extracted, the route read setup -75.0 ps at 156 endpoints and hold
++4.3 ps at SS and +1.8 ps at FF, with a flop clock spread of 48.1 ps. Repair
+inserted 155 buffers on 125 slew and capacitance misses, resized 106 cells
+for setup, which it estimates at -33.4 ps at 20 endpoints (the state macros'
+write data), and resized 37 cells for hold (-13.3 to +5.0 ps); 192 cells
+were added and 101 resized, and 556 nets, the faulted one among them, lost
+their wires. Its detailed route then counted 6,790 faults after its first pass, 126 after its fourth and 2 from its fourteenth on (44 passes when recorded), as the new cells
+landed on wires in place. The run was still in that route, and the shift-mode
+pass had not started, when this record was written: the partition has no
+clean repaired route yet, no finish and no sign-off run.

@@ -45,7 +45,7 @@ the densest part at its middle.
 | Partition setup and hold after the tree, global route | setup 0 at sign-off, hold 0 | setup -16.2 ps (5 endpoints), hold +9.7 ps at FF | p10 |
 | Partition, routed in four passes and extracted (3,561 router faults left) | setup 0, hold 0 | setup -40.8 ps (230 endpoints), hold -19.8 ps at SS and -12.4 ps at FF (1 endpoint) | p11 |
 | Partition with the band spread, global route after repair | setup 0, hold 0, no overflow | setup -63.1 ps (491 endpoints), hold +7.7 ps at SS and +1.9 ps at FF, no overflow after 28 rounds | p15 |
-| Partition detailed route | no router fault | 5,294 faults after the second pass (run p14: 7,741), densest 10 um square 365 | p15 |
+| Partition detailed route | no router fault | 1 fault after 64 passes (868 after the fourth; run p14: 3,532 after the fourth, 2,424 after the sixth) | p15 |
 | Top after the tree | setup 0, hold 0 | setup +52.1 ps, hold +29.8 ps at SS and +8.0 ps at FF; shift-mode hold +31.1 ps at SS and +10.1 ps at FF | t29 |
 | Top with globally routed wires, after repair | setup 0, hold 0, no overflow | setup +53.7 ps, hold +31.3 ps at SS and +10.0 ps at FF, no overflow | t29 |
 | Nets across each edge of the hub fences at global route | (routability of the spine) | 1,942 and 1,929 with the return merge (third revision, after the tree); 3,269 and 3,310 before | t31, t29 |
@@ -97,12 +97,14 @@ base RTL, and kill nine of ten mutants of the guard (one argued equivalent).
 Open: neither level's route is clean, and neither level is signed off. The
 partition's band is now spread after global placement (run p15): its densest
 10 um square falls from 73% to 56%, every output pin has a buffer, and the
-detailed router's second pass leaves 5,294 faults (run p14: 7,741), spread over
-the band's middle instead of four squares; that route is still running at the
-end of the record, and its global route reads setup -63.1 ps after repair,
-because the band needed 28 rounds of global route, with detours. A repair
-stage after detailed routing is in the flow and has run on a copy of run
-p11's database up to the route of its touched nets. The top's third revision
+detailed route ends its 64 passes with one fault (a short at a data macro's
+edge), where run p14 stalled at 2,424 faults in four squares. Its global route
+reads setup -63.1 ps after repair, because the band needed 28 rounds of global
+route, with detours. A repair stage after detailed routing is now in the flow:
+on run p15's route it took extracted setup from -75.0 ps to an estimated
+-33.4 ps and mended hold, and its own detailed route of the 556 touched nets
+was at 2 faults after 44 passes, still running, when this state was written, so the partition has no clean
+repaired route, finish or sign-off run yet. The top's third revision
 brings each half's return data into the hub as one bus, and 41% fewer nets
 cross the hub's edges at global route (1,942 and 1,929 against 3,269 and
 3,310, run t31; setup +53.7 ps, hold +8.3 ps at FF); it has not been routed in detail. The whole sign-off runs of
