@@ -100,6 +100,9 @@ ECO_DIR := $(BUILD)/spm_partition-eco
 
 eco-partition: $(ECO_DIR)/eco.odb
 
+# the stitch stage writes the chain table beside its database
+$(PARTITION_DIR)/scan_chains.tsv: $(PARTITION_DIR)/5_2_scan.odb ;
+
 $(ECO_DIR)/eco.hash: $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/scan_chains.tsv eco/eco_partition.tcl flow/setup.tcl \
                      constraints/spm_partition.func.sdc $(SHARED_CONSTRAINTS) FORCE
 	$(call write_stamp)
@@ -151,3 +154,86 @@ eco-measure-cases:
 	done; \
 	echo "cases: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# hand-off of the ECO revision, in its own folder and made as the base's is
+ECO_TOP_DIR := $(BUILD)/spm_top-eco
+
+.PHONY: eco-synth eco-finish eco-gds eco-views eco-gds-top
+
+# $(1) stage script, $(2) log name, $(3) more settings of its environment
+define run_eco_stage
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "spm_partition-eco: $(1) $(3)"
+	@$(3) LEVEL=spm_partition LEVEL_DIR=$(ECO_DIR) FLOW_SDC=constraints/spm_partition.func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(PINNED) $(OPENROAD) $(1) > $(ECO_DIR)/logs/$(2).log 2>&1 \
+	  || (grep -v 'STA-1111\|STA-1140\|STA-1212' $(ECO_DIR)/logs/$(2).log | tail -5; exit 1)
+endef
+
+# synthesis of the patched copy, which the ECO database is proved equal to
+# The design's config.mk lists the sources under rtl/, so the patched list goes on the command line, where it
+# wins over the file's.
+eco-synth: $(ECO_DIR)/synth.v
+
+# patched sources, written with the stamp
+$(ECO_RTL): $(ECO_STAMP) ;
+
+$(ECO_DIR)/synth.hash: $(ECO_RTL) constraints/spm_partition.func.sdc $(SHARED_CONSTRAINTS) flow/spm_partition/config.mk FORCE
+	$(call write_stamp,$(FLOW_DONT_USE))
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.hash
+	rm -rf $(ECO_DIR)/orfs
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/orfs/results/asap7/spm_partition/base
+	cp $(SHARED_CONSTRAINTS) $(ECO_DIR)/orfs/results/asap7/spm_partition/base/
+	TMPDIR=/tmp $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/spm_partition/config.mk WORK_HOME=$(abspath $(ECO_DIR))/orfs \
+	  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' VERILOG_FILES='$(abspath $(ECO_RTL))' \
+	  synth > $(ECO_DIR)/logs/synth.log 2>&1 || (tail -30 $(ECO_DIR)/logs/synth.log; exit 1)
+	cp $(ECO_DIR)/orfs/results/asap7/spm_partition/base/1_2_yosys.v $@
+	cp $(ECO_DIR)/orfs/reports/asap7/spm_partition/base/synth_stat.txt $(ECO_DIR)/synth_stat.txt
+
+# final database, DEF, netlist and parasitics
+# flow/finish.tcl opens the base's last repair round by its name, so the ECO database has a finish script of its own.
+eco-finish: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/finish.hash: $(ECO_DIR)/eco.odb eco/eco_finish.tcl $(PARTITION_ROUTE_INPUTS) FORCE
+	$(call write_stamp)
+$(ECO_DIR)/final.odb: $(ECO_DIR)/finish.hash
+	$(call run_eco_stage,eco/eco_finish.tcl,eco_finish,CORNERS='slow fast')
+
+# GDS from the final DEF, as for the base
+eco-gds: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/gds.hash: $(ECO_DIR)/final.odb $(PARTITION_LEFS) $(PARTITION_CELL_GDS) FORCE
+	$(call write_stamp)
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.hash
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_DIR)/klayout.lyt --lef-files $(PARTITION_LEFS) --reference-dir $(ECO_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=spm_partition -rd in_def=$(ECO_DIR)/final.def \
+	  -rd in_files='$(PARTITION_CELL_GDS)' -rd seal_file= -rd out_file=$(ECO_DIR)/final.gds \
+	  -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO_DIR)/logs/gds.log 2>&1 || (tail -20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1)
+
+# abstract and timing models for the top, one corner a session
+eco-views: $(ECO_DIR)/final_views/spm_partition.lef
+
+$(ECO_DIR)/final_views.hash: $(ECO_DIR)/final.odb flow/setup.tcl flow/views.tcl constraints/spm_partition.func.sdc \
+                             $(SHARED_CONSTRAINTS) FORCE
+	$(call write_stamp)
+$(ECO_DIR)/final_views/spm_partition.lef: $(ECO_DIR)/final_views.hash
+	$(call run_eco_stage,flow/views.tcl,final_views,VIEWS_SOURCE=final)
+	$(call run_eco_stage,flow/views.tcl,final_views_tt,VIEWS_SOURCE=final LIB_CORNER=TT)
+	$(call run_eco_stage,flow/views.tcl,final_views_ff,VIEWS_SOURCE=final LIB_CORNER=FF)
+
+# top GDS with the ECO partition
+# The top is not placed or routed again. Its stream from the base, in which the partition's cell is still empty,
+# takes the ECO partition's layout.
+eco-gds-top: $(ECO_TOP_DIR)/final.gds
+
+# written with the base top's GDS
+$(TOP_DIR)/top_only.gds: $(TOP_DIR)/final.gds ;
+
+$(ECO_TOP_DIR)/gds.hash: $(TOP_DIR)/top_only.gds $(ECO_DIR)/final.gds flow/gds_top.py FORCE
+	$(call write_stamp)
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/gds.hash
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	klayout -zz -rd top_gds=$(TOP_DIR)/top_only.gds -rd partition_gds=$(ECO_DIR)/final.gds \
+	  -rd partition=spm_partition -rd out_file=$@ -r flow/gds_top.py \
+	  > $(ECO_TOP_DIR)/logs/gds.log 2>&1 || (tail -20 $(ECO_TOP_DIR)/logs/gds.log; rm -f $@; exit 1)

@@ -83,8 +83,15 @@ ci:
 
 # whole runs on the final layouts, each level with its own checks, the partition first
 # The partition is built and judged before the top, whose tree and routing read its hand-off views.
-.PHONY: signoff-partition signoff-top
-signoff: signoff-top
+.PHONY: signoff-partition signoff-top signoff-partition-eco signoff-top-eco
+
+# both revisions, the base first
+# The ECO revision is judged even when the base fails, so that one run shows the misses of both.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
+	exit $$status
 
 signoff-partition: gds-partition final-views-partition
 	signoff run signoff/spm_partition.toml -j $(THREADS)
@@ -99,6 +106,26 @@ signoff-top: signoff-partition gds-top
 	  scripts/scan_shift_sim.sh spm_top $(BUILD)/spm_top/final.odb $(BUILD)/spm_top/scan_chains.tsv
 	scripts/four_state_sim.sh
 	$(MAKE) --no-print-directory flat-timing
+
+# the ECO revision on its own files, with the base's own checks and the ECO's count of cells added and moved
+# The top's threshold check is not repeated, since the top is the base's. Each scan simulation gets a folder of
+# its own, because the script names one after the database's file, final.odb in both revisions.
+signoff-partition-eco: eco-rtl eco-tb eco-synth eco-gds eco-views
+	signoff run signoff/spm_partition-eco.toml -j $(THREADS)
+	$(MAKE) --no-print-directory eco-measure
+	scripts/run_check.sh check_floorplan spm_partition $(ECO_DIR)/final.odb required
+	scripts/run_check.sh check_vt_share spm_partition $(ECO_DIR)/final.odb
+
+signoff-top-eco: signoff-partition-eco eco-gds-top
+	signoff run signoff/spm_top-eco.toml -j $(THREADS)
+	SCAN_SIM_DIR=$(BUILD)/scan/sim/spm_partition-eco \
+	  scripts/scan_shift_sim.sh spm_partition $(ECO_DIR)/final.odb $(ECO_DIR)/scan_chains.tsv
+	SCAN_SIM_DIR=$(BUILD)/scan/sim/spm_top-eco PARTITION_DATABASE=$(ECO_DIR)/final.odb \
+	  PARTITION_CHAINS=$(ECO_DIR)/scan_chains.tsv \
+	  scripts/scan_shift_sim.sh spm_top $(BUILD)/spm_top/final.odb $(BUILD)/spm_top/scan_chains.tsv
+	PATCH=eco/guard_rtl.patch scripts/four_state_sim.sh
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(SIGNOFF_OUT)/spm_top-eco \
+	  FLAT_PARTITION=$(SIGNOFF_OUT)/spm_partition-eco FLAT_OUT=$(BUILD)/checks/flat_timing-eco
 
 # flat timing of both levels on the sign-off runs' final netlists and parasitics, one corner a session
 # A corner whose log ends without the script's summary line has failed, whatever it printed before.

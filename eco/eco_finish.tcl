@@ -1,0 +1,31 @@
+source [file dirname [info script]]/../flow/setup.tcl
+source $flow_dir/timing_figures.tcl
+set ::clock_tree_built 1
+open_stage $level_dir/eco.odb
+set reports $level_dir/reports
+set_propagated_clock [all_clocks]
+
+# final database, DEF and netlist
+# They are written ahead of extraction, which drops the router's patches from the database.
+write_db $level_dir/final.odb
+write_def $level_dir/final.def
+set physical_cells [get_lib_cells {*/TAPCELL_* */FILLER* */DECAP*}]
+write_verilog -remove_cells $physical_cells $level_dir/final.v
+
+# parasitics
+# The kit has one set of extraction rules, so both corners get the same extracted network.
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+  write_spef $level_dir/final_$corner.spef
+}
+
+# timing on the extracted network
+foreach corner $corners {
+  read_spef -corner $corner $level_dir/final_$corner.spef
+}
+write_timing_figures $reports/final_figures.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 1 > $reports/final_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 1 > $reports/final_hold_paths.txt
