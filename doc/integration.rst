@@ -419,16 +419,25 @@ Target                                   Builds                                 
                                          own chain table
 ``make eco-measure``                     cells added and moved against the base,     ``build/spm_partition-eco/reports/eco_measure.txt``
                                          failing above 150 added or 1% moved
+``make eco-synth``                       the patched RTL synthesised, the netlist    ``build/spm_partition-eco/synth.v``
+                                         that equivalence compares the layout with
+``make eco-finish``, ``eco-gds``         final database, netlist, SPEF of each       ``build/spm_partition-eco/final.*``
+                                         corner and GDS of the ECO partition
+``make eco-views``                       abstract and Liberty of the ECO partition,  ``build/spm_partition-eco/final_views/``
+                                         one corner a session
+``make eco-gds-top``                     the base top's GDS with the ECO partition   ``build/spm_top-eco/final.gds``
+                                         merged in
 ======================================== =========================================== ===================================================
 
 The ECO stage reads ``build/spm_partition/final.odb`` and writes its own
 folder, so the base stays as it was built. It puts the three wait-count flops
 ahead of sub-bank 0's first pointer flop on that flop's chain and stops if the
-chain would exceed 600 flops. No make target writes an abstract, Liberty,
-SPEF, netlist or GDS from ``eco.odb``, and none builds the top on it, so make
-carries the ECO revision no further than a routed database. The ECO stage has
-not been run on the partition of run p16, and its detailed route has not been
-run.
+chain would exceed 600 flops. The top is not placed or routed again for the
+ECO revision. Its sign-off configuration (``spm_top-eco``) times the base
+top's routed database with the ECO partition's views and GDS, and
+``spm_partition-eco`` holds the ECO partition to the base by a [frozen] table
+(ports, pins, outline, placement and clock tree). ``make signoff`` runs both
+revisions, the base first.
 
 Estimates
 =========

@@ -169,6 +169,7 @@ threshold checks with their damaged cases, and ends with a line
 | `make cts-partition`, `make route-partition`, `make gds-partition` | partition clock tree, routing, final database, SPEF and GDS |
 | `make route-repair-partition`, `make route-fix-partition` | repair rounds on extracted wires after the detailed route, each routing its changed nets again and failing unless the route ends clean |
 | `make eco-rtl`, `make eco-bench`, `make eco-partition`, `make eco-measure` | the ECO revision: patched RTL and bench, the guard written into the routed partition, and its cells added and moved against the base |
+| `make eco-synth`, `make eco-finish`, `make eco-gds`, `make eco-views`, `make eco-gds-top` | the ECO revision's netlist from the patched RTL, final database, SPEF, GDS and views of its partition, and the top's GDS with it |
 | `make final-views-partition` | the partition's abstract and Liberty views from its routed database, one corner a session |
 | `make synth-top`, `make place-top`, `make groute-top` | top synthesis and placement against the partition's placed views, and timing with routed wires |
 | `make cts-top`, `make route-top`, `make gds-top` | top clock tree, routing and GDS against the partition's hand-off views |
