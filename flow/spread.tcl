@@ -75,48 +75,7 @@ foreach bterm [$block getBTerms] {
     set nets $next
   }
 }
-# Each sub-bank's write data select stays over its own column, where the mouths step put it. Left free, it
-# went back between the port queues, up to 130 um from its macros, and its route to them ran along the
-# core's foot and up another channel (-141.3 ps at global route, run p19). The rest of the sub-bank's cells
-# stay free: with all of them held, global route still had overflow after 69 rounds (run p20).
-set selects 0
-foreach macro [$block getInsts] {
-  if { ![[$macro getMaster] isBlock] } {
-    continue
-  }
-  set nets {}
-  foreach iterm [$macro getITerms] {
-    if { [string match wd_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
-      lappend nets [$iterm getNet]
-    }
-  }
-  for { set depth 0 } { $depth < 2 && [llength $nets] > 0 } { incr depth } {
-    set next {}
-    foreach net $nets {
-      set driver [$net getFirstOutput]
-      if { $driver eq "NULL" } {
-        continue
-      }
-      set inst [$driver getInst]
-      if { [$inst getPlacementStatus] ne "PLACED" || ![string match *u_sub_bank/* [$inst getName]] } {
-        continue
-      }
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-      incr selects
-      if { [[$inst getMaster] isSequential] } {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-          lappend next [$iterm getNet]
-        }
-      }
-    }
-    set nets $next
-  }
-}
-puts "spread: [llength $held] cells held, $outputs of them driving output ports, $selects of them write data selects, [llength $blockages] channel blockages"
+puts "spread: [llength $held] cells held, $outputs of them driving output ports, [llength $blockages] channel blockages"
 
 global_placement -skip_initial_place -density 0.55 -skip_io
 
