@@ -156,8 +156,27 @@ foreach tag {L R SL} {
 }
 # With no net to route again, the router is left out: run p16's shift round changed nothing and its
 # detailed route of the unchanged database still took six passes, three of them with 27 faults.
+# The router can stop on a pin that has lost its access point (DRT-1231) on a net that was not touched (run
+# p19, a scan flop's SE). That net is routed again, globally too, and the route started again, up to three times.
 if { [dict size $touched] > 0 } {
-  detailed_route -output_drc $reports/route_repair_${mode}_drc.rpt -verbose 1
+  set attempts 0
+  while { [catch { tee -variable route_log { detailed_route -output_drc $reports/route_repair_${mode}_drc.rpt -verbose 1 } } message] } {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if { [llength $pins] == 0 || [incr attempts] > 3 } {
+      error $message
+    }
+    global_route -start_incremental
+    foreach { match pin } $pins {
+      set slash [string last / $pin]
+      set net [[[$block findInst [string range $pin 0 [expr { $slash - 1 }]]] findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
+      puts "route repair: $pin has no access point, [$net getName] routed again"
+      dict set touched [$net getName] $net
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
 } else {
   file delete $reports/route_repair_${mode}_drc.rpt
   puts "route repair: no net changed, detailed route left out"

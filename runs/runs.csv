@@ -40,3 +40,6 @@ t32_top_spine_layer_plan,spm_top,placement and global route of the placed top wi
 p17_partition_pin_fixes_before_route,spm_partition,placement to global route with a 20% slew margin (congestion after repair),-123.7,-3479.6,,,,33469.9,
 p18_partition_pin_fixes_before_route,spm_partition,placement and tree with the output registers at their pins,-20.9,-37.6,9.9,,,33469.9,
 p19_partition_pin_fixes_before_route,spm_partition,global route on the tree of p18; detailed route stopped in pass 8,-141.3,-1253.7,1.6,0,16,33469.9,
+p20_partition_write_selects_over_columns,spm_partition,placement to global route with every sub-bank cell held over its column (stopped: overflow after 69 rounds),-7.9,-22.6,8.2,,,33469.9,27883
+p21_partition_write_selects_over_columns,spm_partition,placement to global route with the write data selects held over their columns (stopped: overflow after 34 rounds),-4.3,-12.3,9.8,,,33469.9,
+p19_partition_route_and_repair_round,spm_partition,detailed route (51 passes) and the first repair round on extracted wires (its route unfinished),-90.3,-2255.0,0.1,0,2,33469.9,

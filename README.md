@@ -50,6 +50,9 @@ the densest part at its middle.
 | Partition placement with the pin fixes before the route (ties at their loads, inputs buffered at their pins, output registers beside their pins) | WNS no worse than -47 ps | +0.1 ps worst slack | p18 |
 | Partition tree stage with ICGx5 macro clock gates and the write clocks delayed there | setup 0, hold 0 | setup -20.9 ps (16 endpoints, output ports and one state macro input), hold +9.9 ps at FF; flop clock spread 39.2 ps | p18 |
 | Partition global route after repair, same tree | setup 0, hold 0, no overflow | setup -141.3 ps (93 endpoints, the port queues' slot selects to the far sub-banks' data macros), hold +1.6 ps at FF, no overflow after 20 rounds | p19 |
+| Partition detailed route of the same global route | no router fault | 2 faults after 51 passes in 89 minutes at 8 threads (19,319 after the first, 3 after the ninth), both M4 shorts against sub-bank 2's low data macro beside its pin edge | p19 |
+| Partition route of run p19, extracted, before the first repair round | setup 0, hold 0 | setup -90.3 ps (89 endpoints), hold +0.1 ps at FF; the round's own estimate after repair -59.3 ps (17); its detailed route stopped twice on a pin without access point (DRT-1231), and the third start, which routes such a pin's net again, was unfinished at this record | p19 |
+| Partition tree stage with the sub-banks' write data selects held over their own columns | setup 0, hold 0 | setup -4.3 ps (17 endpoints), hold +9.8 ps at FF (every sub-bank cell held: -7.9 ps); global route had overflow after 34 rounds (69 with every cell held), against 20 rounds to none without | p21, p20 |
 | Top spine layers at global route of the placed top | (routability of the spine) | peak guide share M2 / M4 / M6 45 / 42 / 28% with the spine layer plan, 62 / 41 / 10% without; no overflow | t32 |
 | Top after the tree | setup 0, hold 0 | setup +52.1 ps, hold +29.8 ps at SS and +8.0 ps at FF; shift-mode hold +31.1 ps at SS and +10.1 ps at FF | t29 |
 | Top with globally routed wires, after repair | setup 0, hold 0, no overflow | setup +53.7 ps, hold +31.3 ps at SS and +10.0 ps at FF, no overflow | t29 |
@@ -77,7 +80,7 @@ the densest part at its middle.
 | Static IR drop | 1.0% partition, 2.0% top | partition passes; top 0.99% on VDD and 0.92% on VSS | p12, t28 |
 
 The table's figures come from the runs named, made between commits 0553d20
-and the commit that records run p19. Timing figures rest on the macros'
+and the commit that records run p21. Timing figures rest on the macros'
 typical-only timing views with a 10% derate; those of placement, the tree and
 global route rest on wire estimates, and only the rows that name extraction
 or flat timing on routed levels come from extracted wires.
@@ -118,9 +121,12 @@ clock gates whose enable asks half the setup time. Placement then meets
 timing and the tree stage misses only at output ports, by 20.9 ps (run p18).
 Global route after repair still misses by 141.3 ps at 93 endpoints (run p19):
 the port queues' slot selects reach the far sub-banks' data macros through
-write data gates that placement leaves beside the port queues, about 130 um
-from the macros. Its detailed route converged like run p15's, to 16 faults
-after eight passes, when it was stopped.
+write data selects that the band's spread step draws back between the port
+queues, about 130 um from the macros, whose wires then detour along the
+core's foot. Its detailed route ended with 2 faults after 51 passes. Held
+over their own columns, the selects gain at the tree stage (-4.3 ps), but
+global route then no longer ends without overflow (runs p20 and p21), so the
+spread step is as it was.
 
 The top's third revision brings each half's return data into the hub as one
 bus, so 41% fewer nets cross the hub's edges at global route (run t31), but
@@ -135,8 +141,13 @@ stands in `signoff/pending` with its figure.
 
 The ECO stage (`eco/eco_partition.tcl`) writes the guard into the routed
 partition from its spares (51 cells added, 8 moved, on a copy of run p16's
-first repair round), but its detailed route has not been run, make builds no
-view of the ECO revision, and no hand-off view of a signed-off level exists.
+first repair round), but its detailed route has not been run. Make has
+targets for the ECO revision's netlist, final database, SPEF, GDS and views
+and two sign-off configurations of its own (`spm_partition-eco`,
+`spm_top-eco`), none of them run on a routed database yet. The ECO
+revision's bench, coverage and mutants checks pass; its design check fails,
+because the guard runs read the partitions' pins from inside the top-level
+bench. No hand-off view of a signed-off level exists.
 A DMA request whose check fails can continue a wait count that the next
 younger request started, so that it can win against round-robin after three
 cycles of its own (specification, *Squash and parking*); the guard runs do
