@@ -185,7 +185,7 @@ threshold checks with their damaged cases, and ends with a line
 | `make synth-top`, `make place-top`, `make groute-top` | top synthesis and placement against the partition's placed views, and timing with routed wires |
 | `make cts-top`, `make route-top`, `make gds-top` | top clock tree, routing and GDS against the partition's hand-off views |
 | `make early` | `signoff run --early` on both levels |
-| `make signoff` | each level built to GDS and signed off, partition first, then the scan shift and four-state simulations and flat timing |
+| `make signoff` | each level built to GDS and signed off, partition first, then the scan shift and four-state simulations and flat timing, for the base revision and then the ECO revision |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files, and a stage is redone when the content of its inputs changes.
