@@ -36,9 +36,9 @@ On the third start the catch worked: the route stopped on the pin in its
 second pass, the SE net (``net13268``, 15 pins) was routed again and the
 route started over. The restarted route's first pass counted 23,994 faults
 (11,572 on the first start, from the same database), and its second pass went
-past the point where the first two starts had stopped, at 19,492 faults
-after 30%. It was still running when this record was written, so its end,
-and whether it ends clean, is not recorded.
+past the point where the first two starts had stopped and ended at 8,996
+(2,741 on the first start). It was still running in its third pass when this
+record was written, so its end, and whether it ends clean, is not recorded.
 
 ====================================== ==================== ====================
 Figure (SS)                            global route (p19)   extracted route
