@@ -281,7 +281,7 @@ $(TOP_DIR)/reports/groute_figures.txt: $(TOP_DIR)/groute.hash
 
 FORCE:
 
-# top clock tree at both corners, pinned to the first $(THREADS) cores
+# top clock tree at both corners, pinned like the partition's stages
 .PHONY: cts-top
 cts-top: $(TOP_DIR)/6_cts.odb
 
@@ -293,7 +293,7 @@ $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/cts.hash
 	@mkdir -p $(TOP_DIR)/logs
 	@echo "spm_top: flow/cts_top.tcl at both corners"
 	@CORNERS='slow fast' LEVEL=spm_top LEVEL_DIR=$(TOP_DIR) FLOW_SDC=constraints/spm_top.func.sdc FLOW_HOME=$(FLOW_HOME) \
-	  PARTITION_VIEWS=$(HANDOFF_VIEWS) taskset -c 0-$$(( $(THREADS) - 1 )) $(OPENROAD) flow/cts_top.tcl \
+	  PARTITION_VIEWS=$(HANDOFF_VIEWS) $(PINNED) $(OPENROAD) flow/cts_top.tcl \
 	  > $(TOP_DIR)/logs/cts_top.log 2>&1 || (grep -v 'STA-1111\|STA-1140\|STA-1212' $(TOP_DIR)/logs/cts_top.log | tail -5; exit 1)
 	@echo "spm_top: flow/cts_shift.tcl at both corners"
 	@CORNERS='slow fast' LEVEL=spm_top LEVEL_DIR=$(TOP_DIR) FLOW_SDC=constraints/spm_top.func.sdc \
