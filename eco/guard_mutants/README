@@ -9,9 +9,11 @@ Mutant                 Change                                         Result
 ====================== ============================================== ==============================
 threshold_three        forced win from a count of 3                   killed by guard_win
 threshold_five         count stops at 5 and forces at 5               killed by guard_win,
-                                                                      guard_parked, guard_restart
+                                                                      guard_parked, guard_walk,
+                                                                      guard_restart
 count_parked           parked cycles count                            killed by guard_parked
 count_walk             walk cycles count                              killed by guard_walk
+check_cycle_held       the cycle after a DMA grant does not count     killed by guard_win
 force_in_walk          the forced DMA head ignores the grant stop     killed by guard_walk
 no_restart             a DMA grant leaves the count as it was         killed by all five
 pointer_moves          a forced win moves the pointer past the port   killed by all five
@@ -22,6 +24,11 @@ priority_ignores_place priority without the write or free place term  equivalent
 ====================== ============================================== ==============================
 
 The base RTL, run as one more mutant with make eco-guard-base, fails all five guard runs.
+
+check_cycle_held differs from the patched RTL only in a cycle in which a younger DMA request
+waits while the request granted before it is checked, and the difference is seen only when the
+count then reaches 4. Of the guard trials, only the guard_win trial in which the read behind the
+younger DMA write fails its check and is forced after three cycles of its own reaches that case.
 
 priority_ignores_place is equivalent to the patched RTL. The forced path is dma_priority &
 request[3], and request[3] is the DMA head_request at its sub-bank. For a read that failed for

@@ -100,8 +100,13 @@ reset, a scan shift simulation that passes through every chain of both routed
 levels and fails on a broken one, and a flat timing script that fails on its
 bad inputs and has run on both routed levels. The ECO revision (the DMA
 starvation guard) is specified, and its RTL, reference model and bench
-patches in `eco/` pass every bench run with five guard runs that fail on the
-base RTL, and kill nine of ten mutants of the guard (one argued equivalent).
+patches in `eco/` pass every bench run. Its five guard runs judge the guard
+from the top's ports and the reference model alone, fail on the base RTL and
+kill ten of eleven mutants of the guard (one argued equivalent). One trial
+covers a DMA read that fails its check for want of a place and continues the
+wait count that the next younger request started, so that it wins against
+round-robin after three cycles of its own (specification, *Squash and
+parking*).
 
 Open: neither level is signed off. The partition had a clean route (run
 p16): its band is spread after global placement (run p15), every output pin
@@ -145,13 +150,8 @@ first repair round), but its detailed route has not been run. Make has
 targets for the ECO revision's netlist, final database, SPEF, GDS and views
 and two sign-off configurations of its own (`spm_partition-eco`,
 `spm_top-eco`), none of them run on a routed database yet. The ECO
-revision's bench, coverage and mutants checks pass; its design check fails,
-because the guard runs read the partitions' pins from inside the top-level
-bench. No hand-off view of a signed-off level exists.
-A DMA request whose check fails can continue a wait count that the next
-younger request started, so that it can win against round-robin after three
-cycles of its own (specification, *Squash and parking*); the guard runs do
-not cover that case.
+revision's design, bench, coverage and mutants checks pass. No hand-off view
+of a signed-off level exists.
 
 ## Tools
 
