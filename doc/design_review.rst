@@ -102,8 +102,10 @@ same way after the top's detailed router stalled at the hub (run t29).
        ``guard_parked`` (parked cycles do not count), ``guard_walk`` (no grant
        and no count during a clear walk started in mid-traffic) and
        ``guard_restart``. All five fail on the base RTL (``make
-       eco-guard-base``). ``make eco-mutants``: nine of ten mutants of the
-       guard killed, one argued equivalent in ``eco/guard_mutants/README``.
+       eco-guard-base``). The runs judge the grant order from the response
+       cycles at the top's ports against the reference model's replay.
+       ``make eco-mutants``: ten of eleven mutants of the guard killed, one
+       argued equivalent in ``eco/guard_mutants/README``.
    * - R7
      - serious
      - A release accepted under pitch 5 waits in the port register for credit

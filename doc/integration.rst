@@ -397,7 +397,7 @@ the outline, the pins, the budgets and the power hook-up as they are, so the
 top's floorplan and constraints serve either revision. A DMA request whose
 check fails can continue a wait count that the next younger request started,
 so it can win after three cycles of its own (the specification, *Squash and
-parking*). No guard run covers that case.
+parking*). The guard run ``guard_win`` has a trial that reaches that case.
 
 The choice between the revisions rests on that approval. The base revision's
 views come from the targets under *Hand-off views*. For the ECO revision,
