@@ -103,7 +103,7 @@ eco-partition: $(ECO_DIR)/eco.odb
 # the stitch stage writes the chain table beside its database
 $(PARTITION_DIR)/scan_chains.tsv: $(PARTITION_DIR)/5_2_scan.odb ;
 
-$(ECO_DIR)/eco.hash: $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/scan_chains.tsv eco/eco_partition.tcl flow/setup.tcl \
+$(ECO_DIR)/eco.hash: $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/scan_chains.tsv eco/eco_partition.tcl flow/incremental_route.tcl flow/setup.tcl \
                      constraints/spm_partition.func.sdc $(SHARED_CONSTRAINTS) FORCE
 	$(call write_stamp)
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.hash
@@ -112,6 +112,7 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.hash
 	@LEVEL=spm_partition LEVEL_DIR=$(PARTITION_DIR) ECO_DIR=$(ECO_DIR) FLOW_SDC=constraints/spm_partition.func.sdc \
 	  FLOW_HOME=$(FLOW_HOME) $(PINNED) $(OPENROAD) eco/eco_partition.tcl > $(ECO_DIR)/logs/eco_partition.log 2>&1 \
 	  || (grep -v 'STA-1111\|STA-1140\|STA-1212' $(ECO_DIR)/logs/eco_partition.log | tail -5; exit 1)
+	$(call run_incremental_route,$(ECO_DIR),$(ECO_DIR)/eco_groute.odb,$(ECO_DIR)/eco.odb,$(ECO_DIR)/reports/eco_drc.rpt,$(ECO_DIR)/reports/eco_counts.txt,eco_route)
 
 # cells added and moved against the base
 # A crash or a cut-off report fails like a limit does.

@@ -368,33 +368,11 @@ puts [format "eco: %d cells added, %d spares used, %d removed, %d nets to route 
 # near the arbiters, clock nets among them. What congestion the new nets bring is left to the detailed route.
 global_route -end_incremental -allow_congestion
 
-# detailed route and fill
-set fill_masters {}
-foreach tag {L R SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${name}_ASAP7_75t_$tag
-  }
-}
-file delete $reports/eco_drc.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-if { ![file exists $reports/eco_drc.rpt] } {
-  error "the detailed route wrote no report to $reports/eco_drc.rpt"
-}
-set stream [open $reports/eco_drc.rpt]
-set violations [regexp -all {violation type:} [read $stream]]
-close $stream
+# The touched nets are routed in detail by flow/incremental_route.tcl, in a session of its own.
 set stream [open $reports/eco_counts.txt w]
 puts $stream "cells_added [llength $added]"
 puts $stream "spares_used [llength $used]"
 puts $stream "cells_removed [llength $removed]"
 puts $stream "nets_rerouted [dict size $touched]"
-puts $stream "router_violations $violations"
 close $stream
-if { $violations > 0 } {
-  write_db $eco_dir/eco_faults.odb
-  error "the eco's detailed route left $violations violations, see $reports/eco_drc.rpt"
-}
-write_db $eco_dir/eco.odb
+write_db $eco_dir/eco_groute.odb

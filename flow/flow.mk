@@ -152,6 +152,23 @@ define run_partition_stage
 	  || (grep -v 'STA-1111\|STA-1140\|STA-1212' $(PARTITION_DIR)/logs/$(or $(3),$(1)).log | tail -5; exit 1)
 endef
 
+# detailed route of the nets that a repair or ECO stage left with global routes only
+# The route is started again in a fresh session, at most three times, when it stops on a pin without access
+# point and marks its start database (flow/incremental_route.tcl).
+# $(1) level folder, $(2) start database, $(3) result, $(4) fault report, $(5) counts file, $(6) log name
+define run_incremental_route
+	@mkdir -p $(1)/logs
+	@for attempt in 1 2 3 4; do \
+	  rm -f $(2).restart; \
+	  echo "spm_partition: incremental_route, start $$attempt of $(notdir $(2))"; \
+	  if ROUTE_START=$(2) ROUTE_RESULT=$(3) ROUTE_REPORT=$(4) ROUTE_COUNTS=$(5) CORNERS='slow fast' LEVEL=spm_partition \
+	     LEVEL_DIR=$(1) FLOW_SDC=constraints/spm_partition.func.sdc FLOW_HOME=$(FLOW_HOME) $(PINNED) $(OPENROAD) \
+	     flow/incremental_route.tcl > $(1)/logs/$(6)_$$attempt.log 2>&1; then exit 0; fi; \
+	  if [ ! -f $(2).restart ]; then grep -v 'STA-1111\|STA-1140\|STA-1212' $(1)/logs/$(6)_$$attempt.log | tail -5; exit 1; fi; \
+	done; \
+	echo "the route of $(notdir $(2)) stopped on pins without access point four times"; exit 1
+endef
+
 cts-partition: $(PARTITION_DIR)/6_cts.odb
 global-route-partition: $(PARTITION_DIR)/7_1_grt.odb
 route-partition: $(PARTITION_DIR)/7_2_route.odb
@@ -179,23 +196,26 @@ $(PARTITION_DIR)/7_2_route.odb: $(PARTITION_DIR)/route.hash
 # repair on extracted wires, func mode and then hold in shift mode, each from a fresh extraction
 route-repair-partition: $(PARTITION_DIR)/7_3_repair.odb
 
-$(PARTITION_DIR)/repair.hash: $(PARTITION_DIR)/7_2_route.odb flow/route_repair.tcl flow/pin_fixes.tcl flow/extract.tcl \
+$(PARTITION_DIR)/repair.hash: $(PARTITION_DIR)/7_2_route.odb flow/route_repair.tcl flow/incremental_route.tcl flow/pin_fixes.tcl flow/extract.tcl \
                               constraints/spm_partition.shift.sdc $(PARTITION_ROUTE_INPUTS) FORCE
 	$(call write_stamp)
 $(PARTITION_DIR)/7_3_repair.odb: $(PARTITION_DIR)/repair.hash
 	$(call run_partition_stage,extract,EXTRACT_DB=$(PARTITION_DIR)/7_2_route.odb EXTRACT_SPEF=$(PARTITION_DIR)/route_repair_func,extract_func)
 	$(call run_partition_stage,route_repair,ROUTE_REPAIR_MODE=func,route_repair_func)
+	$(call run_incremental_route,$(PARTITION_DIR),$(PARTITION_DIR)/7_3_repair_groute.odb,$(PARTITION_DIR)/7_3_repair.odb,$(PARTITION_DIR)/reports/route_repair_func_drc.rpt,$(PARTITION_DIR)/reports/route_repair_func_counts.txt,route_repair_func_route)
 	$(call run_partition_stage,extract,EXTRACT_DB=$(PARTITION_DIR)/7_3_repair.odb EXTRACT_SPEF=$(PARTITION_DIR)/route_repair_shift,extract_shift)
 	$(call run_partition_stage,route_repair,ROUTE_REPAIR_MODE=shift SHIFT_SDC=constraints/spm_partition.shift.sdc,route_repair_shift)
+	$(call run_incremental_route,$(PARTITION_DIR),$(PARTITION_DIR)/7_3_repair_groute.odb,$(PARTITION_DIR)/7_3_repair.odb,$(PARTITION_DIR)/reports/route_repair_shift_drc.rpt,$(PARTITION_DIR)/reports/route_repair_shift_counts.txt,route_repair_shift_route)
 
 # a last round on extracted wires of the repaired route, for what sign-off found there
 route-fix-partition: $(PARTITION_DIR)/7_4_fix.odb
 
-$(PARTITION_DIR)/fix.hash: $(PARTITION_DIR)/7_3_repair.odb flow/route_repair.tcl flow/pin_fixes.tcl flow/extract.tcl $(PARTITION_ROUTE_INPUTS) FORCE
+$(PARTITION_DIR)/fix.hash: $(PARTITION_DIR)/7_3_repair.odb flow/route_repair.tcl flow/incremental_route.tcl flow/pin_fixes.tcl flow/extract.tcl $(PARTITION_ROUTE_INPUTS) FORCE
 	$(call write_stamp)
 $(PARTITION_DIR)/7_4_fix.odb: $(PARTITION_DIR)/fix.hash
 	$(call run_partition_stage,extract,EXTRACT_DB=$(PARTITION_DIR)/7_3_repair.odb EXTRACT_SPEF=$(PARTITION_DIR)/route_repair_fix,extract_fix)
 	$(call run_partition_stage,route_repair,ROUTE_REPAIR_MODE=fix,route_repair_fix)
+	$(call run_incremental_route,$(PARTITION_DIR),$(PARTITION_DIR)/7_4_fix_groute.odb,$(PARTITION_DIR)/7_4_fix.odb,$(PARTITION_DIR)/reports/route_repair_fix_drc.rpt,$(PARTITION_DIR)/reports/route_repair_fix_counts.txt,route_repair_fix_route)
 
 $(PARTITION_DIR)/finish.hash: $(PARTITION_DIR)/7_4_fix.odb flow/finish.tcl $(PARTITION_ROUTE_INPUTS) FORCE
 	$(call write_stamp)

@@ -147,58 +147,10 @@ foreach net [dict values $touched] {
 puts [format "route repair: %d cells added, %d resized, %d nets to route again" $added $resized [dict size $touched]]
 global_route -end_incremental
 
-# touched nets routed, fill restored
-set fill_masters {}
-foreach tag {L R SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${name}_ASAP7_75t_$tag
-  }
-}
-# With no net to route again, the router is left out: run p16's shift round changed nothing and its
-# detailed route of the unchanged database still took six passes, three of them with 27 faults.
-# The router can stop on a pin that has lost its access point (DRT-1231) on a net that was not touched (run
-# p19, a scan flop's SE). That net is routed again, globally too, and the route started again, up to three times.
-if { [dict size $touched] > 0 } {
-  set attempts 0
-  while { [catch { tee -variable route_log { detailed_route -output_drc $reports/route_repair_${mode}_drc.rpt -verbose 1 } } message] } {
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if { [llength $pins] == 0 || [incr attempts] > 3 } {
-      error $message
-    }
-    global_route -start_incremental
-    foreach { match pin } $pins {
-      set slash [string last / $pin]
-      set net [[[$block findInst [string range $pin 0 [expr { $slash - 1 }]]] findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
-      puts "route repair: $pin has no access point, [$net getName] routed again"
-      dict set touched [$net getName] $net
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-  }
-} else {
-  file delete $reports/route_repair_${mode}_drc.rpt
-  puts "route repair: no net changed, detailed route left out"
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-set violations 0
-if { [file exists $reports/route_repair_${mode}_drc.rpt] } {
-  set stream [open $reports/route_repair_${mode}_drc.rpt]
-  set violations [regexp -all {violation type:} [read $stream]]
-  close $stream
-}
+# The touched nets are routed in detail by flow/incremental_route.tcl, in a session of its own.
 set stream [open $reports/route_repair_${mode}_counts.txt w]
 puts $stream "cells_added $added"
 puts $stream "cells_resized $resized"
 puts $stream "nets_rerouted [dict size $touched]"
-puts $stream "router_violations $violations"
 close $stream
-if { $violations > 0 } {
-  file delete $level_dir/$result.odb
-  write_db $level_dir/${result}_faults.odb
-  error "the repair's detailed route left $violations violations, see $reports/route_repair_${mode}_drc.rpt"
-}
-write_db $level_dir/$result.odb
+write_db $level_dir/${result}_groute.odb

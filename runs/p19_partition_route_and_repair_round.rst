@@ -35,10 +35,20 @@ route again, at most three times (``flow/route_repair.tcl``).
 On the third start the catch worked: the route stopped on the pin in its
 second pass, the SE net (``net13268``, 15 pins) was routed again and the
 route started over. The restarted route's first pass counted 23,994 faults
-(11,572 on the first start, from the same database), and its second pass went
-past the point where the first two starts had stopped and ended at 8,996
-(2,741 on the first start). It was still running in its third pass when this
-record was written, so its end, and whether it ends clean, is not recorded.
+(11,572 on the first start, from the same database), its second 8,996 (2,741
+on the first start) and its third 8,660, when it was stopped. The first
+pass's faults by type show what went wrong: end-of-line keep-outs on M2 rose
+from 1,230 to 6,192 and rechecks from 424 to 2,457, with the database the same
+but for one net. A second ``detailed_route`` in the session that ran the
+first does not start from the database alone.
+
+The detailed route of the touched nets is therefore a stage of its own
+(``flow/incremental_route.tcl``), which the repair rounds and the ECO stage
+share. The repair round writes its globally routed database
+(``7_3_repair_groute.odb``) and stops. On DRT-1231 the route stage routes the
+named pin's net again globally, writes the start database anew with a mark
+beside it and fails, and make starts it again in a fresh session, at most
+four times.
 
 ====================================== ==================== ====================
 Figure (SS)                            global route (p19)   extracted route
@@ -49,4 +59,50 @@ hold at FF                             +1.6 ps              +0.1 ps
 router faults                          -                    2
 ====================================== ==================== ====================
 
-Not run: the shift-mode and fix rounds, finish and sign-off on this route.
+Sign-off of the route before repair
+-----------------------------------
+
+To measure the route as it stands, and to give the ECO stage and the top
+routed views, the detailed route's database (``7_2_route.odb``) went through
+the finish stage in place of the fix round's, then GDS, the hand-off views
+(one corner a session) and one whole ``signoff run`` (65 minutes, 3 jobs).
+It is not a product of the committed flow, which repairs the route first,
+and it was not recorded with ``--record``::
+
+   FAIL  routing      5 of 6 items passed, 2548 s
+           fail rules/Short/M4: 2 in .../routing/violations.txt: g_sub_bank[2].u_sub_bank/net7690 and
+           inst:g_sub_bank[2].u_sub_bank/u_low_ram/u_macro at 131.709 82.284 um, ...
+   FAIL  clocks       16 of 17 items passed, 2473 s
+           fail pending/*: nothing fails under the pending row spm_partition:clocks: remove the row
+   OPEN  slack        34 of 36 items passed, 1274 s
+           fail output_setup/func/SS: -0.004167 ns (at least 0), g_port[0].u_return/response_avail$_SDFF_PN0_/QN
+           to port0_rsp_avail; 2 of 569 endpoints miss
+           fail setup/func/SS: -0.090297 ns (at least 0), g_sub_bank[0].u_sub_bank/check_port[0]$_SDFF_PN0_/QN to
+           g_sub_bank[0].u_sub_bank/u_low_ram/u_macro/wd_in[3]; 86 of 11111 endpoints miss
+   OPEN  electrical   13 of 19 items passed, 1272 s
+           fail slew/func/SS: 392 pins over; worst g_sub_bank[0].u_sub_bank/wire12952/A 0.7503 ns (at most 0.25)
+   SIGNOFF FAIL spm_partition (not signed off): 24 passed; failed: routing, clocks; open: slack, electrical, record
+
+Layout versus schematic, DRC, equivalence with the netlist and the RTL, the
+grid, IR drop, power, crossings, the bench on the netlist and gate-level
+simulation pass. The flop clocks now meet the slew and skew limits in every
+corner (run p16 had four pins at 75.2 ps of slew at TT), so the pending row
+for them is removed. Hold passes in both modes (+3.2 ps at FF). The slew
+misses are the long write data nets that the repair round buffers (165
+buffers on 144 nets in its estimate), and the two shorts are nets that it
+routes again.
+
+============================ ====================== ======================
+Figure                       run p16 (repaired)     run p19 (before repair)
+============================ ====================== ======================
+setup at SS                  -78.0 ps (35)          -90.3 ps (86)
+output ports at SS           -5.7 ps (17)           -4.2 ps (2)
+hold at FF                   -6.1 ps (1)            +3.2 ps
+slew over 250 ps at SS       65 pins                392 pins
+flop clock slew at TT        75.2 ps (4 pins)       passes
+router faults                0                      2
+cell area                    4,485 um2              4,535 um2
+wire                         453,530 um             448,250 um
+============================ ====================== ======================
+
+Not run: the shift-mode and fix rounds and a sign-off of their result.

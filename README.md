@@ -51,14 +51,18 @@ the densest part at its middle.
 | Partition tree stage with ICGx5 macro clock gates and the write clocks delayed there | setup 0, hold 0 | setup -20.9 ps (16 endpoints, output ports and one state macro input), hold +9.9 ps at FF; flop clock spread 39.2 ps | p18 |
 | Partition global route after repair, same tree | setup 0, hold 0, no overflow | setup -141.3 ps (93 endpoints, the port queues' slot selects to the far sub-banks' data macros), hold +1.6 ps at FF, no overflow after 20 rounds | p19 |
 | Partition detailed route of the same global route | no router fault | 2 faults after 51 passes in 89 minutes at 8 threads (19,319 after the first, 3 after the ninth), both M4 shorts against sub-bank 2's low data macro beside its pin edge | p19 |
-| Partition route of run p19, extracted, before the first repair round | setup 0, hold 0 | setup -90.3 ps (89 endpoints), hold +0.1 ps at FF; the round's own estimate after repair -59.3 ps (17); its detailed route stopped twice on a pin without access point (DRT-1231), and the third start, which routes such a pin's net again, was unfinished at this record | p19 |
+| Partition route of run p19, extracted, before the first repair round | setup 0, hold 0 | setup -90.3 ps (89 endpoints), hold +0.1 ps at FF; the round's own estimate after repair -59.3 ps (17); its detailed route stops on a pin without access point (DRT-1231) and is started again in a fresh session | p19 |
+| Partition whole sign-off of run p19's route without the repair rounds | SIGNOFF PASS | FAIL: 24 checks pass (lvs, drc, equivalence, grid, IR drop, bench, gate-level simulation among them), flop clocks now within their limits; routing 2 faults, setup -90.3 ps (86 endpoints), outputs -4.2 ps (2), hold +3.2 ps at FF, slew over 250 ps at 392 pins | p19 |
+| ECO stage on run p19's route | at most 150 cells added, 1% moved; route clean | 76 gates (25 spares, 51 new cells), 8 removed, new cells legalized within 2.6 um, 162 nets routed again; 7 router faults after six passes, 2 of them the base route's, stopped | e01 |
 | Partition tree stage with the sub-banks' write data selects held over their own columns | setup 0, hold 0 | setup -4.3 ps (17 endpoints), hold +9.8 ps at FF (every sub-bank cell held: -7.9 ps); global route had overflow after 34 rounds (69 with every cell held), against 20 rounds to none without | p21, p20 |
 | Top spine layers at global route of the placed top | (routability of the spine) | peak guide share M2 / M4 / M6 45 / 42 / 28% with the spine layer plan, 62 / 41 / 10% without; no overflow | t32 |
 | Top after the tree | setup 0, hold 0 | setup +52.1 ps, hold +29.8 ps at SS and +8.0 ps at FF; shift-mode hold +31.1 ps at SS and +10.1 ps at FF | t29 |
+| Top tree and global route on run p19's routed partition views | setup 0, hold 0, no overflow | setup +13.2 ps, hold +30.1 ps at SS and +7.2 ps at FF, no overflow; insertion to the latest flop 571.7 ps at SS (estimate, partition pins at 331 ps) | t33 |
 | Top with globally routed wires, after repair | setup 0, hold 0, no overflow | setup +53.7 ps, hold +31.3 ps at SS and +10.0 ps at FF, no overflow | t29 |
 | Nets across each edge of the hub fences at global route | (routability of the spine) | 1,942 and 1,929 with the return merge (third revision, after the tree); 3,269 and 3,310 before | t31, t29 |
 | Top, one router pass (54,657 faults left) and extracted | setup 0, hold 0 | setup -120.1 ps (34 endpoints), hold -221.7 ps at SS and -321.1 ps at FF | t26, t27 |
 | Top detailed route, first pass | no router fault | third revision: 35,588 faults (31,551 by the router's count; second revision 90,738 by count) | t31, t29 |
+| Top detailed route with the spine layer plan, router's count in its first pass | no router fault | 11,758 at 40% against 17,752 without the plan (run t31) | t33 |
 | Scan shift through the routed netlists | every chain intact | partition 8 chains, 4,709 flops; top 72 chains, 42,398 flops | p12, t27 |
 | Top setup at SS, func, placed | WNS no worse than -47 ps | +69.3 ps worst slack, no failing endpoint | t29 |
 | Throughput | at least 4,000 lines per 1,000 cycles | 4,000 | bench `workload` |
@@ -80,7 +84,7 @@ the densest part at its middle.
 | Static IR drop | 1.0% partition, 2.0% top | partition passes; top 0.99% on VDD and 0.92% on VSS | p12, t28 |
 
 The table's figures come from the runs named, made between commits 0553d20
-and the commit that records run p21. Timing figures rest on the macros'
+and the commit that records runs e01 and t33. Timing figures rest on the macros'
 typical-only timing views with a 10% derate; those of placement, the tree and
 global route rest on wire estimates, and only the rows that name extraction
 or flat timing on routed levels come from extracted wires.
@@ -133,22 +137,38 @@ over their own columns, the selects gain at the tree stage (-4.3 ps), but
 global route then no longer ends without overflow (runs p20 and p21), so the
 spread step is as it was.
 
+Run p19's route, taken to sign-off without its repair rounds, passes 24 of
+the command's checks, lvs, drc and equivalence among them, and its flop
+clocks now meet their slew and skew limits. It fails on the route's 2 faults
+and misses setup by 90.3 ps at 86 endpoints, the outputs by 4.2 ps, and the
+slew limit at 392 pins on the long write data nets. The first repair round
+buffers those nets, but its detailed route stops on a scan flop's pin
+without access point (DRT-1231). Started again in the same session, the
+route counted twice the faults of its first start, so the repair rounds and
+the ECO stage now hand their global routes to a route stage of their own,
+which make starts again in a fresh session after such a stop
+(`flow/incremental_route.tcl`).
+
 The top's third revision brings each half's return data into the hub as one
 bus, so 41% fewer nets cross the hub's edges at global route (run t31), but
 its first detailed router pass left 31,551 faults by the router's count,
 too many for a route within four hours. A layer plan for the spine now
 moves its long buses from M2 to M6 at global route (run t32, peak shares on
-M2, M4 and M6 from 62, 41 and 10% to 45, 42 and 28%), not yet judged by the
-detailed router. Flat timing of the routed levels meets both skew limits and
+M2, M4 and M6 from 62, 41 and 10% to 45, 42 and 28%). On run p19's routed
+partition views the top's tree and global route meet setup and hold without
+overflow, with the latest flop at 571.7 ps by estimate (run t33), and the
+router's first pass counts about a third fewer faults than run t31's at the
+same progress. Flat timing of the routed levels meets both skew limits and
 misses insertion, 660.4 ps against 595 (run t28); the floors of each part and
 a plan for 595 ps are derived in the timing budgets, not yet built. Each miss
 stands in `signoff/pending` with its figure.
 
-The ECO stage (`eco/eco_partition.tcl`) writes the guard into the routed
-partition from its spares (51 cells added, 8 moved, on a copy of run p16's
-first repair round), but its detailed route has not been run. Make has
-targets for the ECO revision's netlist, final database, SPEF, GDS and views
-and two sign-off configurations of its own (`spm_partition-eco`,
+The ECO stage (`eco/eco_partition.tcl`) wrote the guard into run p19's
+route with 25 spares and 51 new cells and routed its 162 nets again (run
+e01). Its detailed route came down to 7 faults in six passes, two of them
+the base route's own, and was stopped, so no ECO database was written. Make
+has targets for the ECO revision's netlist, final database, SPEF, GDS and
+views and two sign-off configurations of its own (`spm_partition-eco`,
 `spm_top-eco`), none of them run on a routed database yet. The ECO
 revision's design, bench, coverage and mutants checks pass. No hand-off view
 of a signed-off level exists.
