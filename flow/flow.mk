@@ -154,17 +154,18 @@ endef
 
 # detailed route of the nets that a repair or ECO stage left with global routes only
 # The route is started again in a fresh session, at most three times, when it stops on a pin without access
-# point and marks its start database (flow/incremental_route.tcl).
+# point and adds the pin to the mark beside its start database (flow/incremental_route.tcl).
 # $(1) level folder, $(2) start database, $(3) result, $(4) fault report, $(5) counts file, $(6) log name
 define run_incremental_route
 	@mkdir -p $(1)/logs
-	@for attempt in 1 2 3 4; do \
-	  rm -f $(2).restart; \
+	@rm -f $(2).restart; \
+	for attempt in 1 2 3 4; do \
+	  marked=$$(cat $(2).restart 2>/dev/null | wc -l); \
 	  echo "spm_partition: incremental_route, start $$attempt of $(notdir $(2))"; \
 	  if ROUTE_START=$(2) ROUTE_RESULT=$(3) ROUTE_REPORT=$(4) ROUTE_COUNTS=$(5) CORNERS='slow fast' LEVEL=spm_partition \
 	     LEVEL_DIR=$(1) FLOW_SDC=constraints/spm_partition.func.sdc FLOW_HOME=$(FLOW_HOME) $(PINNED) $(OPENROAD) \
 	     flow/incremental_route.tcl > $(1)/logs/$(6)_$$attempt.log 2>&1; then exit 0; fi; \
-	  if [ ! -f $(2).restart ]; then grep -v 'STA-1111\|STA-1140\|STA-1212' $(1)/logs/$(6)_$$attempt.log | tail -5; exit 1; fi; \
+	  if [ $$(cat $(2).restart 2>/dev/null | wc -l) -le $$marked ]; then grep -v 'STA-1111\|STA-1140\|STA-1212' $(1)/logs/$(6)_$$attempt.log | tail -5; exit 1; fi; \
 	done; \
 	echo "the route of $(notdir $(2)) stopped on pins without access point four times"; exit 1
 endef

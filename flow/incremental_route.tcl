@@ -21,10 +21,36 @@ if { ![string is integer -strict $nets_rerouted] } {
   error "$counts gives no count of nets to route again"
 }
 
-# touched nets routed
+# pins that stopped an earlier start
 # The router can stop on a pin that has lost its access point (DRT-1231), on a net that was not touched (run
-# p19, a scan flop's SE). That net is routed again globally, the start database written anew and marked, and
-# make starts the route in a fresh session: a second route in the same session doubled the first pass's faults.
+# p19, a scan flop's SE). The router has by then taken every wire out of the database, so a restart from what
+# it leaves is a route of the whole partition (run p19: 21,253 faults after the first pass against 11,572).
+# Each such pin is therefore written to a mark beside the start database, which stays as it is, and the next
+# start, in a fresh session, routes the pins' nets again globally before the detailed route.
+set mark $start.restart
+set marked {}
+if { [file exists $mark] } {
+  set stream [open $mark]
+  set marked [split [string trim [read $stream]] \n]
+  close $stream
+  global_route -start_incremental
+  foreach pin $marked {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    if { $inst eq "NULL" } {
+      error "$mark names $pin, whose cell the database does not hold"
+    }
+    set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
+    puts "incremental route: $pin stopped an earlier start, [$net getName] routed again"
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr nets_rerouted
+  }
+  global_route -end_incremental -allow_congestion
+}
+
+# touched nets routed
 file delete $report
 if { $nets_rerouted > 0 } {
   if { [catch { tee -variable route_log { detailed_route -output_drc $report -verbose 1 } } message] } {
@@ -32,22 +58,15 @@ if { $nets_rerouted > 0 } {
     if { [llength $pins] == 0 } {
       error $message
     }
-    global_route -start_incremental
+    set stream [open $mark a]
     foreach { match pin } $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
-      set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
-      puts "incremental route: $pin has no access point, [$net getName] routed again"
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
+      if { $pin in $marked } {
+        error "the route stopped again on $pin, whose net was routed again"
       }
+      puts $stream $pin
     }
-    global_route -end_incremental -allow_congestion
-    write_db $start
-    set mark [open $start.restart w]
-    puts $mark [join [lmap { match pin } $pins { set pin }] \n]
-    close $mark
-    error "the route stopped on a pin without access point, start again from $start"
+    close $stream
+    error "the route stopped on a pin without access point, marked in $mark for the next start"
   }
 } else {
   puts "incremental route: no net changed, detailed route left out"

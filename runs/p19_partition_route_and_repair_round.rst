@@ -38,26 +38,23 @@ route started over. The restarted route's first pass counted 23,994 faults
 (11,572 on the first start, from the same database), its second 8,996 (2,741
 on the first start) and its third 8,660, when it was stopped. The first
 pass's faults by type show what went wrong: end-of-line keep-outs on M2 rose
-from 1,230 to 6,192 and rechecks from 424 to 2,457, with the database the same
-but for one net. A second ``detailed_route`` in the session that ran the
-first does not start from the database alone.
+from 1,230 to 6,192 and rechecks from 424 to 2,457.
 
-The detailed route of the touched nets is therefore a stage of its own
-(``flow/incremental_route.tcl``), which the repair rounds and the ECO stage
-share. The repair round writes its globally routed database
-(``7_3_repair_groute.odb``) and stops. On DRT-1231 the route stage routes the
-named pin's net again globally, writes the start database anew with a mark
-beside it and fails, and make starts it again in a fresh session, at most
-four times.
+A first fix moved the detailed route of the touched nets to a stage of its
+own (``flow/incremental_route.tcl``), which wrote the database anew after
+such a stop and was started again by make in a fresh session. Its second
+start counted 21,253 faults after the first pass, no better. The database
+that it had written held no wire at all (33,227 nets, every one without a
+wire and with its guides): the router takes every wire out of the database
+when it starts and puts them back only at its end, so that a stop leaves a
+partition without wires, and a restart from it is a route of the whole
+partition.
 
-====================================== ==================== ====================
-Figure (SS)                            global route (p19)   extracted route
-====================================== ==================== ====================
-setup                                  -141.3 ps (93)       -90.3 ps (89)
-setup, repair's own estimate           -                    -59.3 ps (17)
-hold at FF                             +1.6 ps              +0.1 ps
-router faults                          -                    2
-====================================== ==================== ====================
+The route stage now leaves its start database as the repair round wrote it.
+On DRT-1231 it adds the pin to a mark beside that database and fails, and
+make starts it again in a fresh session, at most four times. The next start
+routes the marked pins' nets again globally before the detailed route, and
+fails outright if the router stops on a marked pin once more.
 
 Sign-off of the route before repair
 -----------------------------------
