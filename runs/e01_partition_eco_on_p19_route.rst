@@ -38,7 +38,8 @@ revision was made.
 
 The stage now hands its global routes to ``flow/incremental_route.tcl``,
 like the repair rounds, so that a stop on a pin without access point starts
-the route again in a fresh session.
+the route again from the stage's untouched database, with that pin's net
+routed again.
 
 Not run: ``eco-measure``, ``eco-finish``, the ECO revision's views, GDS and
 sign-off. They wait for a base route that ends clean after its repair rounds.
