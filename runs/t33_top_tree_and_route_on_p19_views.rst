@@ -39,13 +39,34 @@ skew at SS (estimate)                   65.0 ps       -
 Detailed route
 --------------
 
-The router's own count through its first pass, against run t31 (the same
-revision without the layer plan, 6 threads):
+A first start at 4 threads was stopped in its first pass, when the machine's
+memory ran short beside the partition's repair round and the ECO stage. The
+second start ran at 5 threads (peak 17.3 GB). The router's own count through
+its first pass, against run t31 (the same revision without the layer plan, 6
+threads):
 
 ========== ============ ============
 Progress   run t31      run t33
 ========== ============ ============
-10%        -            3,334
 20%        9,498        6,426
-30%        -            9,916
+40%        17,752       11,758
+60%        23,524       16,313
+80%        28,534       18,443
+100%       31,551       20,076
+report     35,588       24,440
 ========== ============ ============
+
+The first pass took 103 minutes and ended at 24,440 faults, 31% below run
+t31's 35,588. The plan moved faults up with the buses: M6 now holds the most
+shorts, and M2's are down to 748::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing       10    246      0    746      0    315      0    386      0    743      0    302
+   Rect Only            0      0      0      0      0      0      0      0      0    649      0    103
+   Short                0    748     16    221      6    565    114    578    219   2503     97    621
+   eolKeepOut           0   3165      0    374      0   1084      0   1466      0    692      0    213
+
+Not run: the rest of the detailed route (its second pass was running at this
+record), finish, flat timing and sign-off of the top. The partition views
+come from a route before its repair rounds, so the tree is built again once
+the partition's final database exists.

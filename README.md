@@ -62,7 +62,7 @@ the densest part at its middle.
 | Nets across each edge of the hub fences at global route | (routability of the spine) | 1,942 and 1,929 with the return merge (third revision, after the tree); 3,269 and 3,310 before | t31, t29 |
 | Top, one router pass (54,657 faults left) and extracted | setup 0, hold 0 | setup -120.1 ps (34 endpoints), hold -221.7 ps at SS and -321.1 ps at FF | t26, t27 |
 | Top detailed route, first pass | no router fault | third revision: 35,588 faults (31,551 by the router's count; second revision 90,738 by count) | t31, t29 |
-| Top detailed route with the spine layer plan, router's count in its first pass | no router fault | 11,758 at 40% against 17,752 without the plan (run t31) | t33 |
+| Top detailed route with the spine layer plan, first pass | no router fault | 24,440 faults after the first pass (20,076 by the router's count), against 35,588 (31,551) without the plan; most shorts now on M6 | t33, t31 |
 | Scan shift through the routed netlists | every chain intact | partition 8 chains, 4,709 flops; top 72 chains, 42,398 flops | p12, t27 |
 | Top setup at SS, func, placed | WNS no worse than -47 ps | +69.3 ps worst slack, no failing endpoint | t29 |
 | Throughput | at least 4,000 lines per 1,000 cycles | 4,000 | bench `workload` |
@@ -158,8 +158,8 @@ moves its long buses from M2 to M6 at global route (run t32, peak shares on
 M2, M4 and M6 from 62, 41 and 10% to 45, 42 and 28%). On run p19's routed
 partition views the top's tree and global route meet setup and hold without
 overflow, with the latest flop at 571.7 ps by estimate (run t33), and the
-router's first pass counts about a third fewer faults than run t31's at the
-same progress. Flat timing of the routed levels meets both skew limits and
+router's first pass left 24,440 faults, 31% fewer than run t31's, with the
+most shorts now on M6. Flat timing of the routed levels meets both skew limits and
 misses insertion, 660.4 ps against 595 (run t28); the floors of each part and
 a plan for 595 ps are derived in the timing budgets, not yet built. Each miss
 stands in `signoff/pending` with its figure.
