@@ -56,6 +56,27 @@ make starts it again in a fresh session, at most four times. The next start
 routes the marked pins' nets again globally before the detailed route, and
 fails outright if the router stops on a marked pin once more.
 
+The round was then run again: the repair stage as before (the same 196
+cells added, 29 resized, 412 nets), and the route stage started directly
+with the known pin in its mark, as make's second start would be (8 threads,
+cores 0 to 7). Its first pass counted 11,570 faults against 11,572 on the
+first start, and it went past the point where the router had stopped::
+
+   incremental route: g_port\[0\].u_queue/body_write_data\[0\]\[122\]$_DFFE_PP_/SE stopped an earlier start, net13268 routed again
+
+====== ======== ====== ======== ====== ======== ====== ========
+Pass   faults   Pass   faults   Pass   faults   Pass   faults
+====== ======== ====== ======== ====== ======== ====== ========
+0      11,570   2      2,272    4      862      6      679
+1      2,761    3      1,106    5      759      7      673
+====== ======== ====== ======== ====== ======== ====== ========
+
+After 105 minutes and eight passes the count had flattened at 673, most of
+them M2 shorts (211) and end-of-line keep-outs (135), and the last passes
+took about 9 minutes each. The route was still running at this record, so
+whether it ends clean is not known. Run p16's repair round had reached 0
+after twenty passes in about 70 minutes.
+
 Sign-off of the route before repair
 -----------------------------------
 
@@ -102,4 +123,5 @@ cell area                    4,485 um2              4,535 um2
 wire                         453,530 um             448,250 um
 ============================ ====================== ======================
 
-Not run: the shift-mode and fix rounds and a sign-off of their result.
+Not run: the end of the func round's route, the shift-mode and fix rounds, and
+a sign-off of their result.

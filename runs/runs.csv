@@ -46,3 +46,4 @@ p19_partition_route_and_repair_round,spm_partition,detailed route (51 passes) an
 p19_partition_route_and_repair_round,spm_partition,whole sign-off of the detailed route without the repair rounds,-90.3,-2246.0,3.2,0,2,33469.9,
 e01_partition_eco_on_p19_route,spm_partition-eco,ECO stage on the route of p19 (detailed route stopped after six passes),,,,,7,33469.9,
 t33_top_tree_and_route_on_p19_views,spm_top,tree and global route on the routed partition views of p19; detailed route (first pass),13.2,0.0,7.2,0,24440,397027.6,
+p19_partition_route_and_repair_round,spm_partition,first repair round again with the route restarted from its untouched database (route unfinished after eight passes),,,,,673,33469.9,

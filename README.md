@@ -51,7 +51,7 @@ the densest part at its middle.
 | Partition tree stage with ICGx5 macro clock gates and the write clocks delayed there | setup 0, hold 0 | setup -20.9 ps (16 endpoints, output ports and one state macro input), hold +9.9 ps at FF; flop clock spread 39.2 ps | p18 |
 | Partition global route after repair, same tree | setup 0, hold 0, no overflow | setup -141.3 ps (93 endpoints, the port queues' slot selects to the far sub-banks' data macros), hold +1.6 ps at FF, no overflow after 20 rounds | p19 |
 | Partition detailed route of the same global route | no router fault | 2 faults after 51 passes in 89 minutes at 8 threads (19,319 after the first, 3 after the ninth), both M4 shorts against sub-bank 2's low data macro beside its pin edge | p19 |
-| Partition route of run p19, extracted, before the first repair round | setup 0, hold 0 | setup -90.3 ps (89 endpoints), hold +0.1 ps at FF; the round's own estimate after repair -59.3 ps (17); its detailed route stops on a pin without access point (DRT-1231), and a restart from the stopped route's database routes the whole partition again | p19 |
+| Partition route of run p19, extracted, before the first repair round | setup 0, hold 0 | setup -90.3 ps (89 endpoints), hold +0.1 ps at FF; the round's own estimate after repair -59.3 ps (17); its detailed route stops on a pin without access point (DRT-1231); restarted from the untouched database with that pin's net routed again, it passed the stop and stood at 673 faults after eight passes, unfinished | p19 |
 | Partition whole sign-off of run p19's route without the repair rounds | SIGNOFF PASS | FAIL: 24 checks pass (lvs, drc, equivalence, grid, IR drop, bench, gate-level simulation among them), flop clocks now within their limits; routing 2 faults, setup -90.3 ps (86 endpoints), outputs -4.2 ps (2), hold +3.2 ps at FF, slew over 250 ps at 392 pins | p19 |
 | ECO stage on run p19's route | at most 150 cells added, 1% moved; route clean | 76 gates (25 spares, 51 new cells), 8 removed, new cells legalized within 2.6 um, 162 nets routed again; 7 router faults after six passes, 2 of them the base route's, stopped | e01 |
 | Partition tree stage with the sub-banks' write data selects held over their own columns | setup 0, hold 0 | setup -4.3 ps (17 endpoints), hold +9.8 ps at FF (every sub-bank cell held: -7.9 ps); global route had overflow after 34 rounds (69 with every cell held), against 20 rounds to none without | p21, p20 |
@@ -148,7 +148,9 @@ of the database, so a restart from what it leaves routes the whole partition
 again (21,253 faults after the first pass against 11,572). The repair rounds
 and the ECO stage now hand their global routes to a route stage of their own
 (`flow/incremental_route.tcl`), which marks such a pin and is started again
-by make from the untouched database, with the pin's net routed again.
+by make from the untouched database, with the pin's net routed again. So
+restarted, the round's route went past the stop and stood at 673 faults after
+eight passes (run p19), unfinished at this record.
 
 The top's third revision brings each half's return data into the hub as one
 bus, so 41% fewer nets cross the hub's edges at global route (run t31), but
