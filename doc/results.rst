@@ -1,0 +1,263 @@
+======================
+Fiddlehead-SPM results
+======================
+
+The figures here were measured on the two levels of Fiddlehead-SPM, the
+partition ``spm_partition`` and the top ``spm_top``, and on the ECO revision
+of the partition. The README's table *Targets and results* holds the best
+figure against each target, and this document holds the figures run by run.
+The run records in ``runs/`` give the tool's own lines, the cause of a miss
+and the fix that followed, and ``runs/runs.csv`` holds the stage reached,
+slack, overflow, router faults and area of each run.
+
+Results by run
+==============
+
+Every row names the run that made its figures. They come from the runs
+named, made between commit 0553d20 and commit 8472ab1, which records the
+restarted repair route of run p19. Timing figures rest on the macros'
+typical-only timing views with a 10% derate and are estimates. Those of
+placement, the tree and global route also rest on wire estimates, and only the
+rows that name extraction or flat timing on routed levels come from extracted
+wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 46 12
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Partition setup at SS, func, placed
+     - WNS no worse than -47 ps (5% of 0.943 ns)
+     - +1.4 ps worst slack, no failing endpoint
+     - p09
+   * - Partition setup and hold after the tree, global route
+     - setup 0 at sign-off, hold 0
+     - setup -16.2 ps (5 endpoints), hold +9.7 ps at FF
+     - p10
+   * - Partition, routed in four passes and extracted (3,561 router faults
+       left)
+     - setup 0, hold 0
+     - setup -40.8 ps (230 endpoints), hold -19.8 ps at SS and -12.4 ps at FF
+       (1 endpoint)
+     - p11
+   * - Partition with the band spread, global route after repair
+     - setup 0, hold 0, no overflow
+     - setup -63.1 ps (491 endpoints), hold +7.7 ps at SS and +1.9 ps at FF, no
+       overflow after 28 rounds
+     - p15
+   * - Partition detailed route
+     - no router fault
+     - 1 fault after 64 passes (868 after the fourth; run p14: 3,532 after the
+       fourth, 2,424 after the sixth)
+     - p15
+   * - Partition after the repair and fix rounds, routed and extracted
+     - no router fault; setup 0, hold 0
+     - 0 faults, sign-off's routing, drc and lvs pass; setup -78.0 ps (35
+       endpoints), outputs -5.7 ps (17), hold -6.1 ps at FF (1); slew over 250
+       ps at 65 pins
+     - p16
+   * - Partition placement with the pin fixes before the route (ties at their
+       loads, inputs buffered at their pins, output registers beside their
+       pins)
+     - WNS no worse than -47 ps
+     - +0.1 ps worst slack
+     - p18
+   * - Partition tree stage with ICGx5 macro clock gates and the write clocks
+       delayed there
+     - setup 0, hold 0
+     - setup -20.9 ps (16 endpoints, output ports and one state macro input),
+       hold +9.9 ps at FF; flop clock spread 39.2 ps
+     - p18
+   * - Partition global route after repair, same tree
+     - setup 0, hold 0, no overflow
+     - setup -141.3 ps (93 endpoints, the port queues' slot selects to the far
+       sub-banks' data macros), hold +1.6 ps at FF, no overflow after 20 rounds
+     - p19
+   * - Partition detailed route of the same global route
+     - no router fault
+     - 2 faults after 51 passes in 89 minutes at 8 threads (19,319 after the
+       first, 3 after the ninth), both M4 shorts against sub-bank 2's low data
+       macro beside its pin edge
+     - p19
+   * - Partition route of run p19, extracted, before the first repair round
+     - setup 0, hold 0
+     - setup -90.3 ps (89 endpoints), hold +0.1 ps at FF; the round's own
+       estimate after repair -59.3 ps (17); its detailed route stops on a pin
+       without access point (DRT-1231); restarted from the untouched database
+       with that pin's net routed again, it passed the stop and stood at 673
+       faults after eight passes, unfinished
+     - p19
+   * - Partition whole sign-off of run p19's route without the repair rounds
+     - SIGNOFF PASS
+     - FAIL: 24 checks pass (lvs, drc, equivalence, grid, IR drop, bench,
+       gate-level simulation among them), flop clocks now within their limits;
+       routing 2 faults, setup -90.3 ps (86 endpoints), outputs -4.2 ps (2),
+       hold +3.2 ps at FF, slew over 250 ps at 392 pins
+     - p19
+   * - ECO stage on run p19's route
+     - at most 150 cells added, 1% moved; route clean
+     - 76 gates (25 spares, 51 new cells), 8 removed, new cells legalized
+       within 2.6 um, 162 nets routed again; 7 router faults after six passes,
+       2 of them the base route's, stopped
+     - e01
+   * - Partition tree stage with the sub-banks' write data selects held over
+       their own columns
+     - setup 0, hold 0
+     - setup -4.3 ps (17 endpoints), hold +9.8 ps at FF (every sub-bank cell
+       held: -7.9 ps); global route had overflow after 34 rounds (69 with every
+       cell held), against 20 rounds to none without
+     - p21, p20
+   * - Top spine layers at global route of the placed top
+     - (routability of the spine)
+     - peak guide share M2 / M4 / M6 45 / 42 / 28% with the spine layer plan,
+       62 / 41 / 10% without; no overflow
+     - t32
+   * - Top after the tree
+     - setup 0, hold 0
+     - setup +52.1 ps, hold +29.8 ps at SS and +8.0 ps at FF; shift-mode hold
+       +31.1 ps at SS and +10.1 ps at FF
+     - t29
+   * - Top tree and global route on run p19's routed partition views
+     - setup 0, hold 0, no overflow
+     - setup +13.2 ps, hold +30.1 ps at SS and +7.2 ps at FF, no overflow;
+       insertion to the latest flop 571.7 ps at SS (estimate, partition pins at
+       331 ps)
+     - t33
+   * - Top with globally routed wires, after repair
+     - setup 0, hold 0, no overflow
+     - setup +53.7 ps, hold +31.3 ps at SS and +10.0 ps at FF, no overflow
+     - t29
+   * - Nets across each edge of the hub fences at global route
+     - (routability of the spine)
+     - 1,942 and 1,929 with the return merge (third revision, after the tree);
+       3,269 and 3,310 before
+     - t31, t29
+   * - Top, one router pass (54,657 faults left) and extracted
+     - setup 0, hold 0
+     - setup -120.1 ps (34 endpoints), hold -221.7 ps at SS and -321.1 ps at FF
+     - t26, t27
+   * - Top detailed route, first pass
+     - no router fault
+     - third revision: 35,588 faults (31,551 by the router's count; second
+       revision 90,738 by count)
+     - t31, t29
+   * - Top detailed route with the spine layer plan, first pass
+     - no router fault
+     - 24,440 faults after the first pass (20,076 by the router's count),
+       against 35,588 (31,551) without the plan; most shorts now on M6
+     - t33, t31
+   * - Scan shift through the routed netlists
+     - every chain intact
+     - partition 8 chains, 4,709 flops; top 72 chains, 42,398 flops
+     - p12, t27
+   * - Top setup at SS, func, placed
+     - WNS no worse than -47 ps
+     - +69.3 ps worst slack, no failing endpoint
+     - t29
+   * - Throughput
+     - at least 4,000 lines per 1,000 cycles
+     - 4,000
+     - bench ``workload``
+   * - Read latency
+     - at most 8 cycles
+     - 8
+     - bench ``workload``
+   * - One port into one partition
+     - one line a cycle
+     - 1,000 lines per 1,000 cycles
+     - bench ``streams``
+   * - Partition cells
+     - about 21,000
+     - 23,103 synthesized, 25,275 placed
+     - p08, p09
+   * - Top cells
+     - about 29,000 (specification, *Top size*)
+     - third revision: 29,135 synthesized, 47,118 placed; second revision:
+       22,960 synthesized, 44,076 placed
+     - t31, t29
+   * - Macros
+     - 96
+     - 96 (8 data and 4 state macros in each partition)
+     - synthesis
+   * - Flops
+     - at most 4,800 a level (8 chains of 600)
+     - partition 4,709, top 4,722 (third revision)
+     - p08, t31
+   * - Scan chains
+     - 8 a level, at most 600 flops
+     - partition 588 to 589, top 590 to 591
+     - p08, t07
+   * - Partition utilization
+     - 50%
+     - 49.9% at the floorplan, 50.5% placed
+     - p09
+   * - Partition outline
+     - aspect about 1:1.6
+     - 229.986 x 145.530 um (1:1.58), core 225.666 x 141.210 um
+     - p09
+   * - Top outline
+     - two rows of four, channels at most 12 um
+     - 963.360 x 412.128 um (397,027.6 um2), channels 10.8 um, spine 110 um
+     - t29
+   * - SLVT share
+     - at most 32%
+     - routed: partition 26.4%, top 17.6%
+     - p12, t26
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - partition 30 and 17, top 27 and 20
+     - ``signoff --only mutants``
+   * - Line and branch coverage
+     - 90% each
+     - partition 99.4% and 98.4%, top 99.6% and 98.4%
+     - ``signoff --only coverage``
+   * - Insertion delay
+     - 595 ps from the corner pin, 350 ps in a partition
+     - flat timing of both routed levels: 660.4 ps to the latest flop at SS
+       (missed; partition pins at 387 to 397 ps, flops up to 264 ps behind
+       them), 503.7 ps at FF; 588 ps at the top's tree stage (estimate); floors
+       of an ideal repeated line about 290 ps for the trunk and 105 to 125 ps
+       in a partition (estimate, *Clock insertion* in the timing budgets)
+     - t28, t29
+   * - Skew
+     - 100 ps block-wide, 80 ps in a partition
+     - flat timing: block-wide 89.4 ps at SS and 81.5 ps at FF, 61.9 and 55.0
+       ps in each partition (the 9 scan lockup latches counted apart);
+       block-wide 64 ps at the top's tree stage (estimate)
+     - t28, t29
+   * - Static IR drop
+     - 1.0% partition, 2.0% top
+     - partition passes; top 0.99% on VDD and 0.92% on VSS
+     - p12, t28
+
+Layout pictures
+===============
+
+.. figure:: images/partition_routed.png
+   :width: 100%
+   :alt: Routed partition
+
+   The finished partition of run p16, routed without a fault, drawn with its
+   signal wires (supply and cells hidden). The eight data macros stand in four
+   columns along the south edge, with the sub-banks' logic and wires in the
+   channels between them. The port logic's wires run east and west in the band
+   along the spine edge to the north, and the ring pins are on the short
+   edges. The picture was drawn by ``flow/image.tcl`` from the run's final
+   database and scaled to 1,000 pixels.
+
+.. figure:: images/partition_placed.png
+   :width: 100%
+   :alt: Placed partition
+
+   The placed partition of run p05.
+
+.. figure:: images/top_placed.png
+   :width: 100%
+   :alt: Placement density of the top
+
+   The top's placement density of run t29. The 110 um spine runs between the
+   rows of partitions, and the hub's fences are still the densest part at its
+   middle.
