@@ -186,8 +186,10 @@ same way after the top's detailed router stalled at the hub (run t29).
      - Each macro's clock is gated by its access enable, so that the Liberty
        figure stays small at the workload's activity. The stated figures stay
        added.
-     - Sign-off power and IR runs. The README compares macro power per
-       partition with the stated 46 mW.
+     - Sign-off power and IR runs (the partition's ir check passes in runs
+       p11 and p19). The integration notes (*Power*) give the stated 46 mW
+       of one partition's macros beside the partition's sign-off power
+       (63.6 mW in run p11, 64.6 mW in run p16).
    * - R14
      - minor
      - About 1,100 um of trunk from the corner to the far partitions takes
