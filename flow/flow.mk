@@ -155,14 +155,15 @@ endef
 # detailed route of the nets that a repair or ECO stage left with global routes only
 # The route is started again in a fresh session, at most three times, when it stops on a pin without access
 # point and adds the pin to the mark beside its start database (flow/incremental_route.tcl).
-# $(1) level folder, $(2) start database, $(3) result, $(4) fault report, $(5) counts file, $(6) log name
+# $(1) level folder, $(2) start database, $(3) result, $(4) fault report, $(5) counts file, $(6) log name,
+# $(7) more settings of its environment
 define run_incremental_route
 	@mkdir -p $(1)/logs
 	@rm -f $(2).restart; \
 	for attempt in 1 2 3 4; do \
 	  marked=$$(cat $(2).restart 2>/dev/null | wc -l); \
 	  echo "spm_partition: incremental_route, start $$attempt of $(notdir $(2))"; \
-	  if ROUTE_START=$(2) ROUTE_RESULT=$(3) ROUTE_REPORT=$(4) ROUTE_COUNTS=$(5) CORNERS='slow fast' LEVEL=spm_partition \
+	  if $(7) ROUTE_START=$(2) ROUTE_RESULT=$(3) ROUTE_REPORT=$(4) ROUTE_COUNTS=$(5) CORNERS='slow fast' LEVEL=spm_partition \
 	     LEVEL_DIR=$(1) FLOW_SDC=constraints/spm_partition.func.sdc FLOW_HOME=$(FLOW_HOME) $(PINNED) $(OPENROAD) \
 	     flow/incremental_route.tcl > $(1)/logs/$(6)_$$attempt.log 2>&1; then exit 0; fi; \
 	  if [ $$(cat $(2).restart 2>/dev/null | wc -l) -le $$marked ]; then grep -v 'STA-1111\|STA-1140\|STA-1212' $(1)/logs/$(6)_$$attempt.log | tail -5; exit 1; fi; \
@@ -203,10 +204,10 @@ $(PARTITION_DIR)/repair.hash: $(PARTITION_DIR)/7_2_route.odb flow/route_repair.t
 $(PARTITION_DIR)/7_3_repair.odb: $(PARTITION_DIR)/repair.hash
 	$(call run_partition_stage,extract,EXTRACT_DB=$(PARTITION_DIR)/7_2_route.odb EXTRACT_SPEF=$(PARTITION_DIR)/route_repair_func,extract_func)
 	$(call run_partition_stage,route_repair,ROUTE_REPAIR_MODE=func,route_repair_func)
-	$(call run_incremental_route,$(PARTITION_DIR),$(PARTITION_DIR)/7_3_repair_groute.odb,$(PARTITION_DIR)/7_3_repair.odb,$(PARTITION_DIR)/reports/route_repair_func_drc.rpt,$(PARTITION_DIR)/reports/route_repair_func_counts.txt,route_repair_func_route)
+	$(call run_incremental_route,$(PARTITION_DIR),$(PARTITION_DIR)/7_3_repair_groute.odb,$(PARTITION_DIR)/7_3_repair.odb,$(PARTITION_DIR)/reports/route_repair_func_drc.rpt,$(PARTITION_DIR)/reports/route_repair_func_counts.txt,route_repair_func_route,ROUTE_ALL_NETS=1)
 	$(call run_partition_stage,extract,EXTRACT_DB=$(PARTITION_DIR)/7_3_repair.odb EXTRACT_SPEF=$(PARTITION_DIR)/route_repair_shift,extract_shift)
 	$(call run_partition_stage,route_repair,ROUTE_REPAIR_MODE=shift SHIFT_SDC=constraints/spm_partition.shift.sdc,route_repair_shift)
-	$(call run_incremental_route,$(PARTITION_DIR),$(PARTITION_DIR)/7_3_repair_groute.odb,$(PARTITION_DIR)/7_3_repair.odb,$(PARTITION_DIR)/reports/route_repair_shift_drc.rpt,$(PARTITION_DIR)/reports/route_repair_shift_counts.txt,route_repair_shift_route)
+	$(call run_incremental_route,$(PARTITION_DIR),$(PARTITION_DIR)/7_3_repair_groute.odb,$(PARTITION_DIR)/7_3_repair.odb,$(PARTITION_DIR)/reports/route_repair_shift_drc.rpt,$(PARTITION_DIR)/reports/route_repair_shift_counts.txt,route_repair_shift_route,ROUTE_ALL_NETS=1)
 
 # a last round on extracted wires of the repaired route, for what sign-off found there
 route-fix-partition: $(PARTITION_DIR)/7_4_fix.odb
@@ -216,7 +217,7 @@ $(PARTITION_DIR)/fix.hash: $(PARTITION_DIR)/7_3_repair.odb flow/route_repair.tcl
 $(PARTITION_DIR)/7_4_fix.odb: $(PARTITION_DIR)/fix.hash
 	$(call run_partition_stage,extract,EXTRACT_DB=$(PARTITION_DIR)/7_3_repair.odb EXTRACT_SPEF=$(PARTITION_DIR)/route_repair_fix,extract_fix)
 	$(call run_partition_stage,route_repair,ROUTE_REPAIR_MODE=fix,route_repair_fix)
-	$(call run_incremental_route,$(PARTITION_DIR),$(PARTITION_DIR)/7_4_fix_groute.odb,$(PARTITION_DIR)/7_4_fix.odb,$(PARTITION_DIR)/reports/route_repair_fix_drc.rpt,$(PARTITION_DIR)/reports/route_repair_fix_counts.txt,route_repair_fix_route)
+	$(call run_incremental_route,$(PARTITION_DIR),$(PARTITION_DIR)/7_4_fix_groute.odb,$(PARTITION_DIR)/7_4_fix.odb,$(PARTITION_DIR)/reports/route_repair_fix_drc.rpt,$(PARTITION_DIR)/reports/route_repair_fix_counts.txt,route_repair_fix_route,ROUTE_ALL_NETS=1)
 
 $(PARTITION_DIR)/finish.hash: $(PARTITION_DIR)/7_4_fix.odb flow/finish.tcl $(PARTITION_ROUTE_INPUTS) FORCE
 	$(call write_stamp)

@@ -50,6 +50,29 @@ if { [file exists $mark] } {
   global_route -end_incremental -allow_congestion
 }
 
+# every signal net routed again, where the stage asks for it
+# The router keeps the wires of untouched nets, and around them the first repair round of run p19 converged
+# slowly: 11,570 faults after the first pass, then 2,761, 2,272, 1,106, 862, 759, 679, 673 and 633 after
+# nine passes in about two hours, where the detailed route of the whole partition from its global route had
+# come down to 26 after six passes (run p19). ROUTE_ALL_NETS = 1 therefore takes the wires of every signal
+# net out and routes them all in detail on their kept global routes, when any net changed; the global routes
+# of untouched nets stay as the incremental global route left them.
+if { $nets_rerouted > 0 && [info exists ::env(ROUTE_ALL_NETS)] && $::env(ROUTE_ALL_NETS) eq "1" } {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "incremental route: wires of all $destroyed routed signal nets taken out, every net routed again"
+  set nets_rerouted [expr { max($nets_rerouted, $destroyed) }]
+}
+
 # touched nets routed
 file delete $report
 if { $nets_rerouted > 0 } {

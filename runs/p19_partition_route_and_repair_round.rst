@@ -125,3 +125,19 @@ wire                         453,530 um             448,250 um
 
 Not run: the end of the func round's route, the shift-mode and fix rounds, and
 a sign-off of their result.
+
+Every net routed again after the first round
+--------------------------------------------
+
+Started again from the untouched database with the same mark, the round's
+route of the touched nets repeated its earlier counts exactly (11,570 after
+the first pass), so it was stopped. The route stage now takes
+``ROUTE_ALL_NETS = 1`` from the repair rounds (not from the ECO stage): when
+any net changed, it takes the wires of every signal net out (32,696 nets)
+and routes them all in detail on their kept global routes. Run so at 8
+threads, the router counted 21,158, 6,573, 5,973, 1,847, 946, 685, 504, 406,
+351, 274, 216, 113, 95, 78 (three passes), 22, 20, 17, 15, 9, 8 and 7 after
+42 passes (the partition's own route from its global route: 19,319, 5,476,
+5,318, 934, 160, 26, then 3 and 2), and was still running at this record. The touched-net route had stood at 633 after
+nine passes. Not run: the shift and fix rounds, finish, views and sign-off of
+the repaired route.

@@ -47,3 +47,5 @@ p19_partition_route_and_repair_round,spm_partition,whole sign-off of the detaile
 e01_partition_eco_on_p19_route,spm_partition-eco,ECO stage on the route of p19 (detailed route stopped after six passes),,,,,7,33469.9,
 t33_top_tree_and_route_on_p19_views,spm_top,tree and global route on the routed partition views of p19; detailed route (first pass),13.2,0.0,7.2,0,24440,397027.6,
 p19_partition_route_and_repair_round,spm_partition,first repair round again with the route restarted from its untouched database (route unfinished after eight passes),,,,,673,33469.9,
+t34_top_route_three_passes,spm_top,detailed route (three passes) of the global route of t33,,,,,2611,397027.6,
+p19_partition_route_and_repair_round,spm_partition,first repair round with every net routed again (unfinished after 42 passes),,,,,7,33469.9,
