@@ -261,3 +261,11 @@ Layout pictures
    The top's placement density of run t29. The 110 um spine runs between the
    rows of partitions, and the hub's fences are still the densest part at its
    middle.
+
+.. figure:: images/top_routed_spine.png
+   :width: 640
+
+   A window of the routed top of run t26 (x 400 to 560 um, y 140 to 240 um)
+   after one pass of the detailed router: the spine between the two rows of
+   partitions at the hub, drawn with its wires. 96% of that route's 54,657
+   faults lie in the spine.

@@ -16,14 +16,14 @@ It holds four sub-banks, each with two 256x128 data macros, a 64x64 hazard-state
 macro and a four-port round-robin arbiter, together with the port queues, the
 return buffers and a ring node.
 
-<img src="doc/images/top_routed_spine.png" width="640" alt="Routed top, the spine at the hub">
+<img src="doc/images/top_routed.png" width="640" alt="Routed top">
 
-The picture is a window of the routed top of run t26 (x 400 to 560 um, y 140
-to 240 um) after one pass of the detailed router, and that route still has
-faults. It shows the spine between the two rows of partitions at the hub,
-drawn with its wires. The spine's horizontal buses fill its M2 and M4 from
-edge to edge, and 96% of the route's 54,657 faults lie in the spine. The
-partition's picture and the placement pictures are in `doc/results.rst`.
+The picture is the whole top of run t34 after three passes of the detailed
+router, drawn with its signal wires by `flow/image.tcl`: eight partitions in
+two rows of four, and the 110 um spine between them with its buses. The
+route still has 2,611 faults, 60% of them at the spine's west end and 23% at
+the hub. The window of run t26's spine, the partition's picture and the
+placement pictures are in `doc/results.rst`.
 
 ## Targets and results
 
@@ -33,8 +33,8 @@ partition's picture and the placement pictures are in `doc/results.rst`.
 | Partition hold at sign-off | hold 0 | +3.2 ps at FF | p19 | not run |
 | Top setup at sign-off | setup 0 | -120.1 ps (34 endpoints), extracted after one router pass (54,657 faults left); +13.2 ps at global route on run p19's partition views | t26, t27; t33 | not run |
 | Top hold at sign-off | hold 0 | -221.7 ps at SS and -321.1 ps at FF on the same route; +30.1 ps at SS and +7.2 ps at FF at global route | t26, t27; t33 | not run |
-| Partition router faults | no router fault | 0 faults, sign-off's routing, drc and lvs pass; the current flow's route 2 faults after 51 passes | p16, p19 | 7 after six passes, 2 of them the base route's, stopped (e01) |
-| Top router faults | no router fault | 24,440 after the first pass (20,076 by the router's count) | t33 | not run |
+| Partition router faults | no router fault | 0 faults, sign-off's routing, drc and lvs pass; the current flow's route 2 faults after 51 passes, its first repair round with every net routed again 7 after 42 passes (unfinished) | p16, p19 | 7 after six passes, 2 of them the base route's, stopped (e01) |
+| Top router faults | no router fault | 2,611 after three passes (24,440 after the first) | t34, t33 | not run |
 | Insertion delay | 595 ps from the corner pin, 350 ps in a partition | flat timing of both routed levels: 660.4 ps to the latest flop at SS (missed), 503.7 ps at FF, partition pins at 387 to 397 ps and flops up to 264 ps behind them; 571.7 ps at SS at the top's tree stage (estimate, partition pins at 331 ps) | t28; t33 | not run |
 | Skew | 100 ps block-wide, 80 ps in a partition | flat timing: block-wide 89.4 ps at SS and 81.5 ps at FF, 61.9 and 55.0 ps in each partition | t28 | not run |
 | Static IR drop | 1.0% partition, 2.0% top | partition passes; top 0.99% on VDD and 0.92% on VSS | p12, p19; t28 | not run |
@@ -120,7 +120,9 @@ extracted wires of the routed levels.
   rounds on extracted wires. The current flow's route ended with 2 faults
   after 51 passes, and its first repair round's route, restarted past its
   stop on a scan flop's pin without access point, stood at 673 faults after
-  eight passes, unfinished (run p19).
+  eight passes of the touched nets. Routing every net again on the kept
+  global routes, the round's route came down to 7 faults after 42 passes,
+  still unfinished at this record (run p19).
 - Partition setup after the route. The best is -78.0 ps at 35 endpoints, a
   state macro's read data to a data macro clock gate, with the outputs at
   -5.7 ps (run p16). Each repair round after the route routes its changed nets
