@@ -185,7 +185,7 @@ $(PARTITION_DIR)/6_cts.odb: $(PARTITION_DIR)/cts.hash
 	$(call run_partition_stage,cts)
 	$(call run_partition_stage,cts_shift,SHIFT_SDC=constraints/spm_partition.shift.sdc)
 
-$(PARTITION_DIR)/grt.hash: $(PARTITION_DIR)/6_cts.odb flow/global_route.tcl $(PARTITION_ROUTE_INPUTS) FORCE
+$(PARTITION_DIR)/grt.hash: $(PARTITION_DIR)/6_cts.odb flow/global_route.tcl flow/macro_edges.tcl $(PARTITION_ROUTE_INPUTS) FORCE
 	$(call write_stamp)
 $(PARTITION_DIR)/7_1_grt.odb: $(PARTITION_DIR)/grt.hash
 	$(call run_partition_stage,global_route)

@@ -6,6 +6,13 @@ set reports $level_dir/reports
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M5 -clock M4-M5
 
+# via keep-outs along the memories' pin edges (flow/macro_edges.tcl), before pin access and both routes
+# Run p19's detailed route ended on two M4 shorts 50 to 90 nm inside sub-bank 2's low data macro at its write
+# data pins, the class of fault that the keep-outs were made for in run p15, which only the repair stage had
+# added so far.
+source $flow_dir/macro_edges.tcl
+puts "global route: [block_macro_pin_edges [ord::get_db_block]] via keep-outs along the memories' pin edges"
+
 # routing resources
 # M2 loses most to the cells' pin access, so it is reserved more than the upper layers. The stock flow's half
 # of every layer, and half of M2 with 0.3 of M3 and 0.15 of M4 and M5, both left overflow after the first
