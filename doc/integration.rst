@@ -58,9 +58,9 @@ Top
 ======================== ===== ===== ==================================================
 Edge                     Layer Pitch Pins
 ======================== ===== ===== ==================================================
-east, spine height       M4    0.096 ``mat0_*`` in the southern half, ``mat1_*`` in the
+east, spine height       M4    0.144 ``mat0_*`` in the southern half, ``mat1_*`` in the
                                      northern half, centred on the spine.
-west, spine height       M4    0.096 ``vec_*`` in the southern half, ``dma_*`` in the
+west, spine height       M4    0.144 ``vec_*`` in the southern half, ``dma_*`` in the
                                      northern half, centred on the spine.
 west, north of the spine M4    0.192 From 10 um above the spine: ``ring_clk``,
                                      ``ring_rst_n``, ``scan_en``, ``test_mode``,

@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
 }
 
 # engine ports at the spine, matrix to the east and vector and DMA to the west
-# Each port keeps its pins together on M4, every second track, request and response bits interleaved.
+# Each port keeps its pins together on M4, every third track, request and response bits interleaved.
 proc engine_pins { prefix } {
   set names {}
   foreach field {req_valid req_ready req_write req_acquire req_release rsp_valid idle} {
@@ -126,7 +126,10 @@ proc edge_pins { names x y_start pitch layer } {
 set spine_middle [expr { ($spine_bottom + $spine_top) / 2 }]
 set east [concat [engine_pins mat0] [engine_pins mat1]]
 set west [concat [engine_pins vec] [engine_pins dma]]
-set pin_pitch 0.096
+# Every third track (0.144 um): at every second one, each port's 281 pins took 27 um of its 53 um half of
+# the spine, its port stage gathered at 60% beside them, and the spine's ends held 72% of run t34's router
+# faults. The 562 pins of an edge now take 81 um of the spine's 106.
+set pin_pitch 0.144
 foreach {names x} [list $east $die_width $west 0] {
   set length [expr { [llength $names] * $pin_pitch }]
   if { $length > $spine } {

@@ -78,7 +78,10 @@ foreach port $ports width $widths {
 # Each port stage stands beside its own pins, so that its ready, idle and response flops drive the
 # engine's pins over a short wire, and the hub's space count and credits cross half the spine within a
 # cycle instead. The first port of an edge takes the southern half of the spine and the second the
-# northern half, as their pins do.
+# northern half, as their pins do. At 40% the west fences were 6.5 um wide, their cells gathered at 60% in
+# the 27 um of each port's pins, and the spine's west end held 1,575 of the 2,611 faults that run t34's
+# router left, the east end 312. Each port's pins now span 40 um of its half (flow/floorplan_top.tcl) and
+# its fence is sized at 30%, as the hubs' are.
 set core [$block getCoreArea]
 set spine_middle [expr { ($spine_low + $spine_high) / 2 }]
 foreach {port edge half} {vec west 0 dma west 1 mat0 east 0 mat1 east 1} {
@@ -87,7 +90,7 @@ foreach {port edge half} {vec west 0 dma west 1 mat0 east 0 mat1 east 1} {
   }
   set low [expr { $half ? $spine_middle : $fence_low }]
   set high [expr { $half ? $fence_high : $spine_middle }]
-  set width [expr { round([dict get $areas stage_$port] / 0.4 / ($high - $low)) }]
+  set width [expr { round([dict get $areas stage_$port] / 0.3 / ($high - $low)) }]
   if { $edge eq "west" } {
     set x [$core xMin]
   } else {
@@ -104,3 +107,41 @@ foreach {port edge half} {vec west 0 dma west 1 mat0 east 0 mat1 east 1} {
     [llength [dict get $members stage_$port]] [expr { double($x) / $dbu }] [expr { double($x + $width) / $dbu }] \
     [expr { double($low) / $dbu }] [expr { double($high) / $dbu }]]
 }
+
+# ring node east of the west port stages
+# Unfenced, the top's ring node gathered next to the DMA port stage's fence (about 300 of its 477 cells at
+# x below 20 um and y 210 to 230 um), so that the spine's west end held it, both port stages and their 562
+# pins, and 5 times the east end's router faults in run t34. Its fence stands in the spine's northern half,
+# nearest its pins north of the spine, 10 um east of the port stages' fences and sized at 30%. It works on
+# the 200 MHz ring clock, so the longer reach to the partitions' ring pins costs no timing that matters.
+set ring_members {}
+set ring_area 0.0
+foreach inst [$block getInsts] {
+  if { [lindex [split [$inst getName] /] 0] ne "u_ring_node" } {
+    continue
+  }
+  lappend ring_members $inst
+  set master [$inst getMaster]
+  set ring_area [expr { $ring_area + double([$master getWidth]) * [$master getHeight] }]
+}
+if { [llength $ring_members] == 0 } {
+  error "no cells of the ring node"
+}
+set ring_low $spine_middle
+set ring_high $fence_high
+set ring_west 0
+foreach port {vec dma} {
+  set box [lindex [[$block findRegion port_fence_$port] getBoundaries] 0]
+  set ring_west [expr { max($ring_west, [$box xMax] + 10 * $dbu) }]
+}
+set ring_width [expr { round($ring_area / 0.3 / ($ring_high - $ring_low)) }]
+set region [odb::dbRegion_create $block ring_fence]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $ring_west $ring_low [expr { $ring_west + $ring_width }] $ring_high
+set group [odb::dbGroup_create $region ring_group]
+foreach inst $ring_members {
+  $group addInst $inst
+}
+puts [format "ring node: %d cells in x = %.1f to %.1f um, y = %.1f to %.1f um" [llength $ring_members] \
+  [expr { double($ring_west) / $dbu }] [expr { double($ring_west + $ring_width) / $dbu }] \
+  [expr { double($ring_low) / $dbu }] [expr { double($ring_high) / $dbu }]]
