@@ -17,6 +17,46 @@ on M4 and M6. With globally routed wires and layers assigned by resistance,
 the second revision's request reaches the farthest partition with 5 ps of slack
 against the partition's timing view, and the pop with 6 ps.
 
+Measured spine
+--------------
+
+``scripts/spine_delay.tcl`` times every crossing of the placed top with its
+globally routed wires, at SS in func mode, from the launching register's
+output to the partition pin (or from the pin to the capturing register).
+Buffers count as wire and every other cell as logic. On the placed top of run
+t35's baseline (engine pins every second track), the figures were:
+
+========================= ====== ======== ======== ======== ===========
+Crossing                  Path   Delay    Distance Logic    Wire rate
+========================= ====== ======== ======== ======== ===========
+request, hub to partition worst  694 ps   523 um   39 ps    1.25 ps/um
+request, hub to partition median 326 ps   296 um   42 ps    0.93 ps/um
+pop, hub to partition     worst  437 ps   455 um   39 ps    0.88 ps/um
+pop, hub to partition     median 232 ps   290 um   42 ps    0.65 ps/um
+outputs, partition to hub worst  823 ps   513 um   327 ps   0.97 ps/um
+outputs, partition to hub median 364 ps   296 um   187 ps   0.59 ps/um
+========================= ====== ======== ======== ======== ===========
+
+The request's fan-out and spine rows together allow 270 ps, about 0.56 ps/um
+over the half-spine, and the worst request takes 694. The repeated buses stay
+on M2 between their buffers (about 90 um of M2 a segment with a BUFx16f every
+70 to 95 um), since the resistance-aware layer assignment lifts only the long
+nets, and the spine layer plan therefore does not reach them. The top still
+meets the request at global route (-18.4 ps before the tree and -1.2 ps after
+it in run t35's trial), because the partition's view asks 166 to 383 ps at its pins and
+the farthest pins are among the short ones.
+
+Derived from the measured rate, the request would leave the partition about
+85 ps from pin to edge register, which the clock gate enable behind
+``portN_req_valid`` cannot meet. The partition's budgets therefore stay as
+above, and the top has to bring its repeated spine segments to M4 and M6 at
+about 0.5 ps/um before they can be confirmed by flat timing. The registered outputs
+keep their 763, and their worst crossing passes at the hub with 253 ps.
+
+``portN_rsp_valid`` has no load at the top. The hub forms the return valid
+from its own select, so the row for it in *Read return* applies to
+``portN_rsp_rdata`` alone.
+
 Top ports
 =========
 
