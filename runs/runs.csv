@@ -50,3 +50,5 @@ p19_partition_route_and_repair_round,spm_partition,first repair round again with
 t34_top_route_three_passes,spm_top,detailed route (three passes) of the global route of t33,,,,,2611,397027.6,
 p19_partition_route_and_repair_round,spm_partition,first repair round with every net routed again (unfinished after 42 passes),,,,,7,33469.9,
 p22_partition_pin_edge_keep_outs_and_straps,spm_partition,detailed route with the via keep-outs from the global route (stopped after 19 passes; 6 faults at sub-bank 2's low data macro pin edge),-141.3,-1253.7,1.6,0,6,33469.9,
+t35_top_west_end,spm_top,placement with the west end re-planned; trial tree and global route on stand-in partition views,-1.2,-1.2,9.1,0,,397027.6,
+t35_top_west_end,spm_top,trial detailed route (first pass) on the stand-in partition views,,,,,22768,397027.6,
