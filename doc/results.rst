@@ -14,8 +14,8 @@ Results by run
 ==============
 
 Every row names the run that made its figures. They come from the runs
-named, made between commit 0553d20 and commit 8472ab1, which records the
-restarted repair route of run p19. Timing figures rest on the macros'
+named, made between commit 0553d20 and commit 40585d7, which records run
+t35. Timing figures rest on the macros'
 typical-only timing views with a 10% derate and are estimates. Those of
 placement, the tree and global route also rest on wire estimates, and only the
 rows that name extraction or flat timing on routed levels come from extracted
@@ -82,6 +82,12 @@ wires.
        first, 3 after the ninth), both M4 shorts against sub-bank 2's low data
        macro beside its pin edge
      - p19
+   * - Partition detailed route with the via keep-outs from the global route
+     - no router fault
+     - 6 faults from the tenth pass to the nineteenth, when it was stopped
+       (19,392 after the first), all at sub-bank 2's low data macro's pin edge,
+       0.26 um from a VSS strap
+     - p22
    * - Partition route of run p19, extracted, before the first repair round
      - setup 0, hold 0
      - setup -90.3 ps (89 endpoints), hold +0.1 ps at FF; the round's own
@@ -144,6 +150,13 @@ wires.
      - third revision: 35,588 faults (31,551 by the router's count; second
        revision 90,738 by count)
      - t31, t29
+   * - Top with the port stages at 30% and the ring node fenced, trial tree,
+       global route and first router pass on stand-in partition views
+     - no router fault
+     - setup -1.2 ps and hold +9.1 ps at FF at global route; 22,768 faults after
+       the first pass (17,583 by the router's count), 9,452 at the hub, 1,890
+       at the west end and 1,480 at the east end
+     - t35
    * - Top detailed route with the spine layer plan, first pass
      - no router fault
      - 24,440 faults after the first pass (20,076 by the router's count),

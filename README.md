@@ -33,8 +33,8 @@ placement pictures are in `doc/results.rst`.
 | Partition hold at sign-off | hold 0 | +3.2 ps at FF | p19 | not run |
 | Top setup at sign-off | setup 0 | -120.1 ps (34 endpoints), extracted after one router pass (54,657 faults left); +13.2 ps at global route on run p19's partition views | t26, t27; t33 | not run |
 | Top hold at sign-off | hold 0 | -221.7 ps at SS and -321.1 ps at FF on the same route; +30.1 ps at SS and +7.2 ps at FF at global route | t26, t27; t33 | not run |
-| Partition router faults | no router fault | 0 faults, sign-off's routing, drc and lvs pass; the current flow's route 2 faults after 51 passes, its first repair round with every net routed again 7 after 42 passes (unfinished) | p16, p19 | 7 after six passes, 2 of them the base route's, stopped (e01) |
-| Top router faults | no router fault | 2,611 after three passes (24,440 after the first) | t34, t33 | not run |
+| Partition router faults | no router fault | 0 faults, sign-off's routing, drc and lvs pass; the current flow's route 2 faults after 51 passes, its first repair round with every net routed again 7 after 42 passes (unfinished); with the via keep-outs in the base route 6 after 19 passes, all at one pin edge 0.26 um from a strap (stopped; straps moved for run p23) | p16, p19, p22 | 7 after six passes, 2 of them the base route's, stopped (e01) |
+| Top router faults | no router fault | 2,611 after three passes (24,440 after the first); trial with the spine's ends re-planned, on stand-in partition views: 22,768 after the first | t34, t33, t35 | not run |
 | Insertion delay | 595 ps from the corner pin, 350 ps in a partition | flat timing of both routed levels: 660.4 ps to the latest flop at SS (missed), 503.7 ps at FF, partition pins at 387 to 397 ps and flops up to 264 ps behind them; 571.7 ps at SS at the top's tree stage (estimate, partition pins at 331 ps) | t28; t33 | not run |
 | Skew | 100 ps block-wide, 80 ps in a partition | flat timing: block-wide 89.4 ps at SS and 81.5 ps at FF, 61.9 and 55.0 ps in each partition | t28 | not run |
 | Static IR drop | 1.0% partition, 2.0% top | partition passes; top 0.99% on VDD and 0.92% on VSS | p12, p19; t28 | not run |
@@ -55,7 +55,7 @@ placement pictures are in `doc/results.rst`.
 
 The figures run by run are in `doc/results.rst` (*Results by run*).
 The table's figures come from the runs named, made between commits 0553d20
-and the commit that records runs e01 and t33. Timing figures rest on the
+and 40585d7. Timing figures rest on the
 macros' typical-only timing views with a 10% derate. Those of placement, the
 tree and global route also rest on wire estimates, and the others come from
 extracted wires of the routed levels.
@@ -114,6 +114,19 @@ extracted wires of the routed levels.
 
 - Neither level is signed off, and no hand-off view of a signed-off level
   exists. Each miss stands in `signoff/pending` with its figure.
+- Partition straps and pin edges. Every memory pin edge of runs p19 and p22
+  that kept its faults to the end had a strap within 0.26 um, and the M5 straps
+  now stand at least 0.4 um from every pin edge (run p22). Run p23, the route
+  on the new grid, had not reached its detailed route at this record.
+- Spine delay. The repeated spine buses stay on M2 between their buffers and
+  cost up to 1.25 ps/um, so that the worst request takes 694 ps from the hub
+  register to the farthest partition's pin against 270 ps in the timing
+  budgets (`scripts/spine_delay.tcl`). The partition's budgets stay until the
+  spine segments run on M4 and M6.
+- Ring at the die's ends. The ring's hops from partition 3 to partition 4 and
+  from partition 7 to the top's pins cross the die, and their 36 wires rise in
+  the 3.3 um beside the end partitions, where half of the east end's first
+  pass faults lie (run t35).
 - Partition route. Run p16 routed without a fault and passed routing, drc
   and lvs, with its band spread after global placement (run p15), a buffer at
   every output pin, vias kept off the memories' pin edges and two repair
