@@ -38,20 +38,25 @@ outputs, partition to hub median 364 ps   296 um   187 ps   0.59 ps/um
 ========================= ====== ======== ======== ======== ===========
 
 The request's fan-out and spine rows together allow 270 ps, about 0.56 ps/um
-over the half-spine, and the worst request takes 694. The repeated buses stay
-on M2 between their buffers (about 90 um of M2 a segment with a BUFx16f every
-70 to 95 um), since the resistance-aware layer assignment lifts only the long
-nets, and the spine layer plan therefore does not reach them. The top still
-meets the request at global route (-18.4 ps before the tree and -1.2 ps after
-it in run t35's trial), because the partition's view asks 166 to 383 ps at its pins and
-the farthest pins are among the short ones.
+over the half-spine, and the worst request takes 694. The repeated buses run
+mostly on M2 between their buffers (about 90 um of M2 a segment with a
+BUFx16f every 70 to 95 um). A tighter layer plan changes little. With M2
+given a fifth of its spine tracks instead of half, the worst request of the
+re-planned top took 672 ps against 671, and with M4 at half as well 626 ps
+(medians 301 against 315 ps). The segments are buffered for slew alone, and
+timing repair leaves every path that has slack as it is. The top meets the
+request at global route (-18.4 ps before the tree and -1.2 ps after it in run
+t35's trial), because the partition's view asks only 166 to 383 ps at its
+pins and the farthest pins are among the short ones.
 
-Derived from the measured rate, the request would leave the partition about
+Derived from the measured delays, the request would leave the partition about
 85 ps from pin to edge register, which the clock gate enable behind
 ``portN_req_valid`` cannot meet. The partition's budgets therefore stay as
-above, and the top has to bring its repeated spine segments to M4 and M6 at
-about 0.5 ps/um before they can be confirmed by flat timing. The registered outputs
-keep their 763, and their worst crossing passes at the hub with 253 ps.
+above. To hold the top to its share, its spine crossings have to be timed
+against the budget rather than against the partition's view, so that repair
+builds the repeated lines at about 0.5 ps/um, and flat timing then confirms
+the split. The registered outputs keep their 763, and their worst crossing
+passes at the hub with 253 ps.
 
 ``portN_rsp_valid`` has no load at the top. The hub forms the return valid
 from its own select, so the row for it in *Read return* applies to

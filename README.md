@@ -118,11 +118,13 @@ extracted wires of the routed levels.
   that kept its faults to the end had a strap within 0.26 um, and the M5 straps
   now stand at least 0.4 um from every pin edge (run p22). Run p23, the route
   on the new grid, had not reached its detailed route at this record.
-- Spine delay. The repeated spine buses stay on M2 between their buffers and
-  cost up to 1.25 ps/um, so that the worst request takes 694 ps from the hub
-  register to the farthest partition's pin against 270 ps in the timing
-  budgets (`scripts/spine_delay.tcl`). The partition's budgets stay until the
-  spine segments run on M4 and M6.
+- Spine delay. The repeated spine buses cost up to 1.25 ps/um, so that the
+  worst request takes 694 ps from the hub register to the farthest
+  partition's pin against 270 ps in the timing budgets
+  (`scripts/spine_delay.tcl`). They are buffered for slew alone, since the
+  top meets the partition's view with slack, and a tighter layer plan changes
+  them by at most 7%. The partition's budgets stay until the top's spine
+  crossings are timed against the budget.
 - Ring at the die's ends. The ring's hops from partition 3 to partition 4 and
   from partition 7 to the top's pins cross the die, and their 36 wires rise in
   the 3.3 um beside the end partitions, where half of the east end's first
