@@ -41,14 +41,20 @@ if { [llength $pin_edges] != 12 } {
   error "[llength $pin_edges] memory pin edges, 12 expected"
 }
 
-# A strap pair is 0.312 um wide and its first strap's centre stands at the core edge plus the offset.
+# A strap pair is 0.312 um wide and its first strap's centre stands at the core edge plus the offset. The
+# offset is searched on the M5 track pitch, so that the first strap's centre lies on a track as it did at the
+# old offset. A search in 4 nm steps chose 4.728 um, and the global route's repair then stopped with a heap
+# underflow in its 3D maze (GRT-0183, a fault of this OpenROAD version) on a new net of sub-bank 3.
 proc strap_offset { block } {
   set dbu [$block getDbUnitsPerMicron]
   set core_x [[$block getCoreArea] xMin]
   set pitch [expr { round(5.4 * $dbu) }]
+  set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
+  set track_pitch [expr { [lindex $tracks 1] - [lindex $tracks 0] }]
+  set first [expr { [lindex $tracks 0] + $track_pitch * int(ceil(double($core_x + round(0.06 * $dbu) - [lindex $tracks 0]) / $track_pitch)) }]
   set best_offset 0
   set best_clearance -1
-  for { set offset [expr { round(0.06 * $dbu) }] } { $offset < $pitch } { incr offset 4 } {
+  for { set offset [expr { $first - $core_x }] } { $offset < $pitch } { incr offset $track_pitch } {
     set low [expr { $core_x + $offset - round(0.06 * $dbu) }]
     set clearance $pitch
     foreach edge $::pin_edges {
