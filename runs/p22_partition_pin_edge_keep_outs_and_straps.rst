@@ -46,18 +46,31 @@ Fix
 ``flow/pdn_partition.tcl`` now takes the strap offset that places every strap
 pair as far as the pitch allows from all twelve pin edges, and fails after
 the grid is built when any M5 strap stands within 0.35 um of a pin edge. The
-offset is 4.728 um, which leaves 0.400 um at the worst edge (sub-bank 2's low
-data macro now 4.69 um clear). The check was run once on the old offset and
-failed as it should::
+check was run once on the old offset and failed as it should::
 
-   pdn: M5 straps at offset 4.728 um, 0.400 um from the nearest memory pin edge
    Error: bad.tcl, 103 VDD strap at x = 196.992 um stands 0.054 um from a memory pin edge
 
+A first search in 4 nm steps chose 4.728 um (0.400 um at the worst edge). On
+that grid the flow ran again from the grid stage (run p23), and the global
+route stage stopped in its repair, after the first route had ended without
+overflow::
+
+   [ERROR GRT-0183] Net g_sub_bank\[3\].u_sub_bank/net12797: heap underflow during 3D maze routing.
+
+The net is one that repair_design had just made. The fault is known in this
+OpenROAD version's global router, whose 3D maze gives up on such a net. The
+search now steps on the M5 track pitch from the first track, which puts the
+first strap's centre on a track as at the old offset, and chooses 4.716 um
+(0.390 um at the worst edge, sub-bank 2's low data macro now 4.68 um clear).
+Run p23 was started again on that grid::
+
+   pdn: M5 straps at offset 4.716 um, 0.390 um from the nearest memory pin edge
+
 ========================================= ============== ==============
-Figure                                    offset 0.3 um  offset 4.728 um
+Figure                                    offset 0.3 um  offset 4.716 um
 ========================================= ============== ==============
-nearest strap to any pin edge             0.018 um       0.400 um
-sub-bank 2 low data macro, strap outside  0.26 um        4.69 um
+nearest strap to any pin edge             0.018 um       0.390 um
+sub-bank 2 low data macro, strap outside  0.26 um        4.68 um
 power grid check                          passes         passes
 ========================================= ============== ==============
 
