@@ -6,8 +6,9 @@ Fiddlehead-SPM is integrated as one hard block, ``spm_top``, in each tensor
 core. The top is 963.360 by 412.128 um (397,027.6 um2, run t29) and holds
 eight copies of the hardened partition ``spm_partition``, which is 229.986 by
 145.530 um with a core of 225.666 by 141.210 um inside 2.16 um margins (run
-p09). The partitions stand in two rows of four around a spine of 110 um, 10.8
-um apart and 5.4 um in from the die edge. ``u_partition_0`` to
+p09). The partitions stand in two rows of four around a spine of 110 um, 7.2 um
+apart, 10.8 um in from the die's east and west edges and 5.4 um from its
+north and south edges. ``u_partition_0`` to
 ``u_partition_3`` form the south row (R0) and ``u_partition_4`` to
 ``u_partition_7`` the north row (MX), each row numbered west to east. The
 block runs ``clk`` at 0.943 ns and ``ring_clk`` at 5 ns at SS (0.63 V, 100 C)

@@ -763,8 +763,11 @@ from a report, a review finding or a failing test, named in its commit.
 Floorplan
 =========
 
-The top places two rows of four partitions 10.8 um apart, the south row R0 and
-the north row MX, around a spine of 110 um. The spine was to be sized by the
+The top places two rows of four partitions 7.2 um apart and 10.8 um in from the
+die's east and west edges, the south row R0 and the north row MX, around a
+spine of 110 um. The channels were 10.8 um and the ends 5.4 um until run t35,
+whose router found half of the east end's faults where the ring's long hops
+rise beside the end partitions, and about 25 in each channel. The spine was to be sized by the
 top's global-route congestion. At 80 um global route left no overflow (runs
 t04 to t06, t26), but the detailed router left 54,657 faults after its first
 pass, 96% of them in the spine and 60% in the 160 um around the hub, where the

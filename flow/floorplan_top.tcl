@@ -13,21 +13,25 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline from the partition's own outline
-# Two rows of four partitions stand around the spine, 10.8 um apart (at most 12 um) and 5.4 um in from the
-# die edge. The spine started at 80 um and is sized from the top's global-route congestion: at 80 um the
+# Two rows of four partitions stand around the spine, 7.2 um apart (at most 12 um), 10.8 um in from the die's
+# east and west edges and 5.4 um from its north and south edges. The ring's hops from partition 3 and from
+# partition 7 rise beside the end partitions, where 10.8 um channels and 5.4 um ends left 3.3 um of core
+# and half of the east end's first-pass router faults (run t35), against about 25 in each channel. The
+# spine started at 80 um and is sized from the top's global-route congestion: at 80 um the
 # routed guides of run t26 filled 74 to 86% of the M2 tracks and 70 to 82% of M4 and M6 over the 300 um
 # around the hub, where the detailed router left 54,657 faults after its first pass. 110 um brings the
 # hub to about 60% on each of the three east-west layers.
 set partition_master [$db findMaster spm_partition]
 set partition_width [expr { double([$partition_master getWidth]) / $dbu }]
 set partition_height [expr { double([$partition_master getHeight]) / $dbu }]
-set gap 10.8
+set gap 7.2
+set row_end 10.8
 set edge 5.4
 set spine 110.0
 if { [info exists ::env(SPINE_HEIGHT)] } {
   set spine $::env(SPINE_HEIGHT)
 }
-set die_width [expr { 4 * $partition_width + 3 * $gap + 2 * $edge }]
+set die_width [expr { 4 * $partition_width + 3 * $gap + 2 * $row_end }]
 set die_height [expr { 2 * $partition_height + $spine + 2 * $edge }]
 set die_width [expr { ceil($die_width / 0.432) * 0.432 }]
 set die_height [expr { ceil($die_height / 0.432) * 0.432 }]

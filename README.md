@@ -41,7 +41,7 @@ placement pictures are in `doc/results.rst`.
 | SLVT share | at most 32% | routed: partition 26.4%, top 17.6% | p12, t26 | not run |
 | Partition utilization | 50% | 49.9% at the floorplan, 50.5% placed | p09 | not run |
 | Partition outline | aspect about 1:1.6 | 229.986 x 145.530 um (1:1.58) | p09 | not run |
-| Top outline | two rows of four, channels at most 12 um | 963.360 x 412.128 um, channels 10.8 um, spine 110 um | t29 | not run |
+| Top outline | two rows of four, channels at most 12 um | 963.360 x 412.128 um, channels 7.2 um and ends 10.8 um, spine 110 um | t29, t36 | not run |
 | Partition cells | about 21,000 | 23,103 synthesized, 25,275 placed | p08, p09 | not run |
 | Top cells | about 29,000 (specification, *Top size*) | third revision: 29,135 synthesized, 47,118 placed | t31 | not run |
 | Macros | 96 | 96 | synthesis | not run |
