@@ -90,3 +90,24 @@ outputs to the top's ``ring_out_*`` pins on the west edge. This is the next
 cause at the ends.
 
 Not run: further passes, and the tree on the final partition views.
+
+Rows moved apart from the ends (run t36)
+----------------------------------------
+
+``flow/floorplan_top.tcl`` now places the rows 7.2 um apart and 10.8 um in
+from the die's east and west edges, in the same outline, so that 8.6 um of
+core lie beside each end partition instead of 3.3 um. The channels had held
+about 25 faults each in the trial's first pass. Placed again (planning views
+of run p22) in a build folder of its own, the top passes the floorplan check
+(channels 7.2 um, no cell within 2.0 um of a partition) and its global route
+ends without overflow::
+
+   u_partition_0 R0 at (10.896, 5.424)
+   u_partition_3 R0 at (722.544, 5.424)
+   worst_slack_ps -69.1
+   overflow 0
+
+The worst path before the tree is again a return merge index flop to
+``u_hub_mat1``'s response register (-52.2 ps in the first placement of this
+run). The trial's tree, global route and first router pass on the same
+stand-in views had not ended at this record.
