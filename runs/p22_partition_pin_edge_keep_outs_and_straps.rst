@@ -74,5 +74,11 @@ sub-bank 2 low data macro, strap outside  0.26 um        4.68 um
 power grid check                          passes         passes
 ========================================= ============== ==============
 
-The route of the new grid is run p23. Not run here: the repair rounds,
+On the 4.716 um grid, run p23's first global route needed far more rounds
+against congestion than run p22's: after more than 100 rounds, with the
+router giving up the non-default rule of three clock nets to reduce congestion,
+it was still running at this record (runs p19 and p22 ended without overflow
+after 20 rounds). Whether the straps' new place costs routing capacity in the
+channels, and where, is to be read from its congestion report. Not run here:
+p23's detailed route, the repair rounds,
 finish and sign-off of run p22's route, which was stopped.

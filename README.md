@@ -116,8 +116,9 @@ extracted wires of the routed levels.
   exists. Each miss stands in `signoff/pending` with its figure.
 - Partition straps and pin edges. Every memory pin edge of runs p19 and p22
   that kept its faults to the end had a strap within 0.26 um, and the M5 straps
-  now stand at least 0.39 um from every pin edge (run p22). Run p23, the route
-  on the new grid, had not reached its detailed route at this record.
+  now stand at least 0.39 um from every pin edge (run p22). On the new grid
+  the first global route of run p23 needed more than 100 rounds against
+  congestion (20 before) and had not ended at this record.
 - Spine delay. The repeated spine buses cost up to 1.25 ps/um, so that the
   worst request takes 694 ps from the hub register to the farthest
   partition's pin against 270 ps in the timing budgets
