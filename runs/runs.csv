@@ -53,3 +53,5 @@ p22_partition_pin_edge_keep_outs_and_straps,spm_partition,detailed route with th
 t35_top_west_end,spm_top,placement with the west end re-planned; trial tree and global route on stand-in partition views,-1.2,-1.2,9.1,0,,397027.6,
 t35_top_west_end,spm_top,trial detailed route (first pass) on the stand-in partition views,,,,,22768,397027.6,
 t36_top_rows_apart_from_the_ends,spm_top,placement and global route with the rows 7.2 um apart and 10.8 um from the east and west edges,-69.1,-1567.8,,0,,397027.6,
+t36_top_rows_apart_from_the_ends,spm_top,trial tree and global route on stand-in partition views,0.6,0.0,6.8,0,,397027.6,
+t36_top_rows_apart_from_the_ends,spm_top,trial detailed route (first pass) on the stand-in partition views,,,,,21043,397027.6,

@@ -109,5 +109,22 @@ ends without overflow::
 
 The worst path before the tree is again a return merge index flop to
 ``u_hub_mat1``'s response register (-52.2 ps in the first placement of this
-run). The trial's tree, global route and first router pass on the same
-stand-in views had not ended at this record.
+run). The trial's tree, global route and first router pass then ran on the
+same stand-in views (6 threads, 74 minutes for the pass, peak 17.2 GB)::
+
+   21043 faults: hub 9,395, west (x < 100 um) 1,837, east (x > 900 um) 689, in the spine 18,265, naming a supply net 2,829
+
+==================================== ============ ============
+Figure                               rows as t35  rows apart
+==================================== ============ ============
+setup / hold at FF, global route     -1.2 / +9.1  +0.6 / +6.8
+first pass faults (report)           22,768       21,043
+first pass faults (router's count)   17,583       15,835
+east end, x above 900 um             1,480        689
+east end, ring nets                  702          12
+west end, x below 100 um             1,890        1,837
+==================================== ============ ============
+
+The ring's hops no longer fault at the east end. The faults left at the ends
+name the port stages and the supplies, 954 of them at x below 12 um, and the
+hub's 9,395 are the largest group.
