@@ -14,8 +14,8 @@ Results by run
 ==============
 
 Every row names the run that made its figures. They come from the runs
-named, made between commit 0553d20 and commit 40585d7, which records run
-t35. Timing figures rest on the macros'
+named, made between commit 0553d20 and commit 9ee0afd, which records run
+t36. Timing figures rest on the macros'
 typical-only timing views with a 10% derate and are estimates. Those of
 placement, the tree and global route also rest on wire estimates, and only the
 rows that name extraction or flat timing on routed levels come from extracted
@@ -157,6 +157,14 @@ wires.
        the first pass (17,583 by the router's count), 9,452 at the hub, 1,890
        at the west end and 1,480 at the east end
      - t35
+   * - Top with the rows 7.2 um apart and 10.8 um from the die's east and
+       west edges, trial tree, global route and first router pass on the same
+       stand-in partition views
+     - no router fault
+     - setup +0.6 ps and hold +6.8 ps at FF at global route; 21,043 faults
+       after the first pass (15,835 by the router's count), 689 at the east
+       end, 12 of them on ring nets
+     - t36
    * - Top detailed route with the spine layer plan, first pass
      - no router fault
      - 24,440 faults after the first pass (20,076 by the router's count),

@@ -55,7 +55,7 @@ placement pictures are in `doc/results.rst`.
 
 The figures run by run are in `doc/results.rst` (*Results by run*).
 The table's figures come from the runs named, made between commits 0553d20
-and 40585d7. Timing figures rest on the
+and 9ee0afd. Timing figures rest on the
 macros' typical-only timing views with a 10% derate. Those of placement, the
 tree and global route also rest on wire estimates, and the others come from
 extracted wires of the routed levels.
