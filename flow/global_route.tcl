@@ -12,6 +12,9 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 # added so far.
 source $flow_dir/macro_edges.tcl
 puts "global route: [block_macro_pin_edges [ord::get_db_block]] via keep-outs along the memories' pin edges"
+# every instance still reaches both supplies with the stacks beside the pin edges removed
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # routing resources
 # M2 loses most to the cells' pin access, so it is reserved more than the upper layers. The stock flow's half
