@@ -14,8 +14,8 @@ Results by run
 ==============
 
 Every row names the run that made its figures. They come from the runs
-named, made between commit 0553d20 and commit 9ee0afd, which records run
-t36. Timing figures rest on the macros'
+named, made between commit 0553d20 and commit 436ee69, which records run
+p24. Timing figures rest on the macros'
 typical-only timing views with a 10% derate and are estimates. Those of
 placement, the tree and global route also rest on wire estimates, and only the
 rows that name extraction or flat timing on routed levels come from extracted
@@ -88,6 +88,17 @@ wires.
        (19,392 after the first), all at sub-bank 2's low data macro's pin edge,
        0.26 um from a VSS strap
      - p22
+   * - Partition global route with the strap pieces beside the memories' pin
+       edges cut away, after repair
+     - setup 0, hold 0, no overflow
+     - setup -69.1 ps (179 endpoints, led by sub-bank 1's read return behind a
+       repair buffer), hold -3.4 ps at FF (17), no overflow after 19 rounds
+     - p24
+   * - Partition detailed route of the same global route
+     - no router fault
+     - 1 fault after 64 passes (18,851 after the first, 2 after the tenth), an
+       M2 spacing to sub-bank 2's low data macro at its pin edge
+     - p24
    * - Partition route of run p19, extracted, before the first repair round
      - setup 0, hold 0
      - setup -90.3 ps (89 endpoints), hold +0.1 ps at FF; the round's own

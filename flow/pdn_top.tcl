@@ -37,6 +37,77 @@ add_pdn_connect -grid partitions -layers {M5 M6}
 
 pdngen
 
+# no strap stacks where the engine pins enter
+# The M5 straps join the rails with a V2, V3 and V4 stack at every rail, 0.27 um apart, and each stack's M4
+# landing blocks three M4 tracks. The two strap pairs within 10.8 um of each end of the die stand across the
+# 562 M4 pin wires of the engines, and run t36's first router pass left 954 faults at x below 12 um at the
+# west end, in two heaps over the strap pairs at x = 2.4 and 7.8 um. Those stacks are removed over the pins'
+# span, with their M3 and M4 landings, so that the rails there are fed from the next strap pair, 13.2 um from
+# the die edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set entry [expr { round(10.8 * $dbu) }]
+set zones {}
+foreach {side x_low x_high} [list west [$die xMin] [expr { [$die xMin] + $entry }] \
+                                 east [expr { [$die xMax] - $entry }] [$die xMax]] {
+  set y_low {}
+  set y_high {}
+  foreach term [$block getBTerms] {
+    if { [$term getSigType] ne "SIGNAL" || ![string match {*_req_*} [$term getName]] && ![string match {*_rsp_*} [$term getName]] } {
+      continue
+    }
+    set box [[lindex [$term getBPins] 0] getBBox]
+    if { [$box xMin] != $x_low && [$box xMax] != $x_high } {
+      continue
+    }
+    set y_low [expr { $y_low eq "" ? [$box yMin] : min($y_low, [$box yMin]) }]
+    set y_high [expr { $y_high eq "" ? [$box yMax] : max($y_high, [$box yMax]) }]
+  }
+  if { $y_low eq "" } {
+    error "no engine pins on the $side edge"
+  }
+  lappend zones [list $side $x_low [expr { $y_low - $dbu }] $x_high [expr { $y_high + $dbu }]]
+}
+proc strap_stacks { block zone } {
+  lassign $zone side x_low y_low x_high y_high
+  set stacks {}
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if { [$shape xMax] <= $x_low || [$shape xMin] >= $x_high
+             || [$shape yMax] <= $y_low || [$shape yMin] >= $y_high } {
+          continue
+        }
+        if { ![$shape isVia] } {
+          if { [[$shape getTechLayer] getName] in {M3 M4} } {
+            lappend stacks $shape
+          }
+          continue
+        }
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getBlockVia]
+        }
+        if { [regexp {^VIA(23|34|45)_} [$via getName]] } {
+          lappend stacks $shape
+        }
+      }
+    }
+  }
+  return $stacks
+}
+foreach zone $zones {
+  set stacks [strap_stacks $block $zone]
+  foreach shape $stacks {
+    odb::dbSBox_destroy $shape
+  }
+  puts "pdn: [llength $stacks] strap stack shapes removed where the [lindex $zone 0] engine pins enter"
+  if { [llength [strap_stacks $block $zone]] > 0 } {
+    error "strap stack shapes left where the [lindex $zone 0] engine pins enter"
+  }
+}
+
 # every instance reaches both supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
