@@ -50,7 +50,7 @@ wires.
      - p15
    * - Partition detailed route
      - no router fault
-     - 1 fault after 64 passes (868 after the fourth; run p14: 3,532 after the
+     - 1 fault after 51 passes (868 after the fourth; run p14: 3,532 after the
        fourth, 2,424 after the sixth)
      - p15
    * - Partition after the repair and fix rounds, routed and extracted
@@ -96,7 +96,7 @@ wires.
      - p24
    * - Partition detailed route of the same global route
      - no router fault
-     - 1 fault after 64 passes (18,851 after the first, 2 after the tenth), an
+     - 1 fault after 51 passes (18,851 after the first, 2 after the tenth), an
        M2 spacing to sub-bank 2's low data macro at its pin edge
      - p24
    * - Partition route of run p19, extracted, before the first repair round

@@ -57,9 +57,13 @@ route needed 19 rounds against congestion (20 in p22) and ended without
 overflow. The detailed route, at 8 threads pinned to cores 0 to 7 (peak
 18.9 GB), counted 18,851, 5,482, 5,335, 883, 248, 78, 36, 25 and 25, then 2
 to 4 from the tenth pass to the thirty-first, and 1 from the thirty-second
-to the last, the sixty-fourth. The one left is at the same pin edge::
+to the last, the fifty-first (the router numbers its passes up to 60), in 2 h
+54 min. The one left is at the same pin edge::
 
-   Metal Spacing  inst:g_sub_bank[2].u_sub_bank/u_low_ram/u_macro net:.../net5739  (131.740, 59.508) M2
+   Metal Spacing  inst:g_sub_bank[2].u_sub_bank/u_low_ram/u_macro net:.../net5739  (131.740, 59.076) M2
+
+The stage wrote its database with the fault, which the repair stage's route
+must remove.
 
 ============================== ============= =============
 Figure                         p22           p24
@@ -68,7 +72,7 @@ first global route rounds      20            19
 global route setup at SS       -141.3 ps     -69.1 ps
 global route hold at FF        +1.6 ps       -3.4 ps (17)
 first router pass              19,392        18,851
-faults at the end              6 (pass 19,   1 (pass 64)
+faults at the end              6 (pass 19,   1 (pass 51)
                                stopped)
 faults at sub-bank 2's edge    6             1
 ============================== ============= =============

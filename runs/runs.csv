@@ -57,6 +57,6 @@ t36_top_rows_apart_from_the_ends,spm_top,trial tree and global route on stand-in
 t36_top_rows_apart_from_the_ends,spm_top,trial detailed route (first pass) on the stand-in partition views,,,,,21043,397027.6,
 p23_partition_straps_moved,spm_partition,tree stage on the strap grid at 4.716 um; its first global route stopped congested after more than 170 rounds,-16.1,-49.1,10.0,,,33469.9,
 p24_partition_straps_cut_at_pin_edges,spm_partition,global route with the strap pieces beside the memories' pin edges cut away,-69.1,-2009.5,-3.4,0,,33469.9,
-p24_partition_straps_cut_at_pin_edges,spm_partition,detailed route (64 passes; 1 fault at sub-bank 2's low data macro pin edge),,,,,1,33469.9,
+p24_partition_straps_cut_at_pin_edges,spm_partition,detailed route (51 passes; 1 fault at sub-bank 2's low data macro pin edge),,,,,1,33469.9,
 t38_top_pin_entry_stacks,spm_top,trial tree and global route on stand-in partition views with no strap stacks where the engine pins enter,0.6,0.0,6.8,0,,397027.6,
 t38_top_pin_entry_stacks,spm_top,trial detailed route (first pass; second stopped at 40%),,,,,21546,397027.6,
