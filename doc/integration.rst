@@ -246,10 +246,14 @@ Power
 
 Both levels have one voltage domain with the supply nets ``VDD`` and ``VSS``,
 to which all ``VDD`` and ``VSS`` pins are joined. The partition's supply pins
-are its M5 straps, which cover its whole core. The top's M5 straps serve its
-own rows and stop at the partitions, and the top lands its M6 straps on the
-partitions' M5 straps wherever they cross (an M5 to M6 connection with no
-halo). The top's supply pins are its M9 straps.
+are its M5 straps, which cover its whole core except for the strap pieces
+within 1 um outside a memory's pin edge, which are cut away over the macro's
+height. The top's M5 straps serve its own rows and stop at the partitions,
+and the top lands its M6 straps on the partitions' M5 straps wherever they
+cross (an M5 to M6 connection with no halo). Within 10.8 um of each end of
+the die, over the engine pins' span, the top's M5 straps have no stacks down
+to the rails, so that the pin wires pass on M4. The top's supply pins are its
+M9 straps.
 
 ====== ============================== ==============================
 Layer  Partition                      Top

@@ -874,7 +874,9 @@ Power plan
 
 The top grid is M8 and M9 straps fed from a bump array, with M7 and M6 straps
 down to the partitions' M5 straps. A partition has M1 rails and M5 straps
-across its whole area, joined to the macros' M4 supply pins. The stated macro
+across its whole area, joined to the macros' M4 supply pins. The strap pieces
+within 1 um outside a memory's pin edge are cut away over the macro's height,
+where the channel has no rows, so that the pins can rise to M5. The stated macro
 powers are added to every macro's Liberty power, which stays small at the
 workload's activity because the macro clocks are gated.
 
