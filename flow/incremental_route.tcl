@@ -55,9 +55,19 @@ if { [file exists $mark] } {
 # slowly: 11,570 faults after the first pass, then 2,761, 2,272, 1,106, 862, 759, 679, 673 and 633 after
 # nine passes in about two hours, where the detailed route of the whole partition from its global route had
 # come down to 26 after six passes (run p19). ROUTE_ALL_NETS = 1 therefore takes the wires of every signal
-# net out and routes them all in detail on their kept global routes, when any net changed; the global routes
-# of untouched nets stay as the incremental global route left them.
-if { $nets_rerouted > 0 && [info exists ::env(ROUTE_ALL_NETS)] && $::env(ROUTE_ALL_NETS) eq "1" } {
+# net out and routes them all in detail on their kept global routes, when more nets changed than
+# ROUTE_ALL_NETS_ABOVE; the global routes of untouched nets stay as the incremental global route left them.
+# A small change converges around the kept wires: the ECO stage's route of 162 nets on run p19's route went
+# 1,458, 332, 287, 45, 7 and 7 in six passes (run e01), where p19's first repair round, 412 nets, flattened
+# at 673 after eight. The stage therefore routes every net only above 200 changed nets.
+set all_above 200
+if { [info exists ::env(ROUTE_ALL_NETS_ABOVE)] } {
+  set all_above $::env(ROUTE_ALL_NETS_ABOVE)
+  if { ![string is integer -strict $all_above] } {
+    error "ROUTE_ALL_NETS_ABOVE is $all_above, not a count of nets"
+  }
+}
+if { $nets_rerouted > $all_above && [info exists ::env(ROUTE_ALL_NETS)] && $::env(ROUTE_ALL_NETS) eq "1" } {
   set destroyed 0
   foreach net [$block getNets] {
     if { [$net isSpecial] } {
@@ -69,7 +79,7 @@ if { $nets_rerouted > 0 && [info exists ::env(ROUTE_ALL_NETS)] && $::env(ROUTE_A
       incr destroyed
     }
   }
-  puts "incremental route: wires of all $destroyed routed signal nets taken out, every net routed again"
+  puts "incremental route: $nets_rerouted nets changed, more than $all_above: wires of all $destroyed routed signal nets taken out, every net routed again"
   set nets_rerouted [expr { max($nets_rerouted, $destroyed) }]
 }
 

@@ -47,6 +47,8 @@ foreach obstruction [$block getObstructions] {
 if { $edge_blockages == 0 } {
   puts "route repair: [block_macro_pin_edges $block] via keep-outs along the memories' pin edges"
 }
+source $flow_dir/macro_edge_cuts.tcl
+puts "route repair: [block_macro_pin_edge_cuts $block] V1 and V2 keep-outs along the memories' pin edges"
 
 remove_fillers
 global_route -start_incremental
