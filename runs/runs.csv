@@ -60,3 +60,4 @@ p24_partition_straps_cut_at_pin_edges,spm_partition,global route with the strap 
 p24_partition_straps_cut_at_pin_edges,spm_partition,detailed route (51 passes; 1 fault at sub-bank 2's low data macro pin edge),,,,,1,33469.9,
 t38_top_pin_entry_stacks,spm_top,trial tree and global route on stand-in partition views with no strap stacks where the engine pins enter,0.6,0.0,6.8,0,,397027.6,
 t38_top_pin_entry_stacks,spm_top,trial detailed route (first pass; second stopped at 40%),,,,,21546,397027.6,
+t38_top_pin_entry_stacks,spm_top,trial detailed route first pass again alone (967 faults west of x = 12 um),,,,,21546,397027.6,
