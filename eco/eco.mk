@@ -103,7 +103,7 @@ eco-partition: $(ECO_DIR)/eco.odb
 # the stitch stage writes the chain table beside its database
 $(PARTITION_DIR)/scan_chains.tsv: $(PARTITION_DIR)/5_2_scan.odb ;
 
-$(ECO_DIR)/eco.hash: $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/scan_chains.tsv eco/eco_partition.tcl flow/incremental_route.tcl flow/setup.tcl \
+$(ECO_DIR)/eco.hash: $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/scan_chains.tsv eco/eco_partition.tcl flow/incremental_route.tcl flow/router_faults.tcl flow/setup.tcl \
                      constraints/spm_partition.func.sdc $(SHARED_CONSTRAINTS) FORCE
 	$(call write_stamp)
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.hash

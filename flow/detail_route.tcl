@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/router_faults.tcl
 set ::clock_tree_built 1
 open_stage $level_dir/7_1_grt.odb
 set reports $level_dir/reports
@@ -24,17 +25,13 @@ set end_iter {}
 if { [info exists ::env(DRT_END_ITER)] } {
   set end_iter [list -droute_end_iter $::env(DRT_END_ITER)]
 }
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_iter
+file delete $reports/route_drc.rpt {*}[glob -nocomplain $reports/route_drc.rpt-*.rpt]
+tee -variable route_log { detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_iter }
 
 # The last faults are left to the repair stage, whose own detailed route must end without any, so the route
 # is written whatever its count, and the count goes to the stage's figures.
 write_db $level_dir/7_2_route.odb
-set violations 0
-if { [file exists $reports/route_drc.rpt] } {
-  set stream [open $reports/route_drc.rpt]
-  set violations [regexp -all {violation type:} [read $stream]]
-  close $stream
-}
+set violations [router_fault_count $route_log $reports/route_drc.rpt]
 set stream [open $reports/route_figures.txt w]
 puts $stream "router_violations $violations"
 close $stream

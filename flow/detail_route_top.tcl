@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/router_faults.tcl
 set ::clock_tree_built 1
 open_stage $level_dir/7_1_grt.odb
 set reports $level_dir/reports
@@ -40,7 +41,8 @@ set end_iter {}
 if { [info exists ::env(DRT_END_ITER)] } {
   set end_iter [list -droute_end_iter $::env(DRT_END_ITER)]
 }
-detailed_route -output_drc $reports/route_top_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_iter
+file delete $reports/route_top_drc.rpt {*}[glob -nocomplain $reports/route_top_drc.rpt-*.rpt]
+tee -variable route_log { detailed_route -output_drc $reports/route_top_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_iter }
 
 write_db $level_dir/7_2_route.odb
 
@@ -80,12 +82,7 @@ foreach net $trunk_nets {
 }
 close $stream
 
-set violations 0
-if { [file exists $reports/route_top_drc.rpt] } {
-  set stream [open $reports/route_top_drc.rpt]
-  set violations [regexp -all {violation type:} [read $stream]]
-  close $stream
-}
+set violations [router_fault_count $route_log $reports/route_top_drc.rpt]
 set stream [open $reports/route_top_figures.txt w]
 puts $stream "router_violations $violations"
 close $stream

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/router_faults.tcl
 set ::clock_tree_built 1
 set start $::env(ROUTE_START)
 set result $::env(ROUTE_RESULT)
@@ -84,9 +85,10 @@ if { $nets_rerouted > $all_above && [info exists ::env(ROUTE_ALL_NETS)] && $::en
 }
 
 # touched nets routed
-file delete $report
+file delete $report {*}[glob -nocomplain $report-*.rpt]
+set route_log ""
 if { $nets_rerouted > 0 } {
-  if { [catch { tee -variable route_log { detailed_route -output_drc $report -verbose 1 } } message] } {
+  if { [catch { tee -variable route_log { detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1 } } message] } {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if { [llength $pins] == 0 } {
       error $message
@@ -117,10 +119,8 @@ global_connect
 check_placement -verbose
 
 set violations 0
-if { [file exists $report] } {
-  set stream [open $report]
-  set violations [regexp -all {violation type:} [read $stream]]
-  close $stream
+if { $nets_rerouted > 0 } {
+  set violations [router_fault_count $route_log $report]
 }
 set stream [open $counts a]
 puts $stream "router_violations $violations"
