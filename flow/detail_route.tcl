@@ -26,7 +26,7 @@ if { [info exists ::env(DRT_END_ITER)] } {
   set end_iter [list -droute_end_iter $::env(DRT_END_ITER)]
 }
 file delete $reports/route_drc.rpt {*}[glob -nocomplain $reports/route_drc.rpt-*.rpt]
-tee -variable route_log { detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_iter }
+tee -variable route_log [list detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_iter]
 
 # The last faults are left to the repair stage, whose own detailed route must end without any, so the route
 # is written whatever its count, and the count goes to the stage's figures.

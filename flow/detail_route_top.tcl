@@ -42,7 +42,7 @@ if { [info exists ::env(DRT_END_ITER)] } {
   set end_iter [list -droute_end_iter $::env(DRT_END_ITER)]
 }
 file delete $reports/route_top_drc.rpt {*}[glob -nocomplain $reports/route_top_drc.rpt-*.rpt]
-tee -variable route_log { detailed_route -output_drc $reports/route_top_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_iter }
+tee -variable route_log [list detailed_route -output_drc $reports/route_top_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_iter]
 
 write_db $level_dir/7_2_route.odb
 

@@ -88,7 +88,7 @@ if { $nets_rerouted > $all_above && [info exists ::env(ROUTE_ALL_NETS)] && $::en
 file delete $report {*}[glob -nocomplain $report-*.rpt]
 set route_log ""
 if { $nets_rerouted > 0 } {
-  if { [catch { tee -variable route_log { detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1 } } message] } {
+  if { [catch { tee -variable route_log [list detailed_route -output_drc $report -drc_report_iter_step 1 -verbose 1] } message] } {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if { [llength $pins] == 0 } {
       error $message
