@@ -42,9 +42,17 @@ proc route_overflow { report } {
   return $overflow
 }
 
+# timing-critical nets first through the congestion rounds
+# Run p24's worst path at global route and after the detailed route (-69.1 and -78.7 ps) ran from sub-bank 1's
+# read select through a repair buffer in its channel at (95.6, 54.0) um to the next one in the band at (113.1,
+# 98.0) um, 61.5 um apart, over a route of 189.8 um that its 198 ps came from: the congestion rounds had sent it
+# round the channel mouth. The 5% of nets with the least slack at placement's estimate (about 1,650 of 33,039)
+# therefore get preference over the other nets in the congestion rounds.
+estimate_parasitics -placement
 pin_access
 file delete $reports/route_congestion.rpt
-global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $reports/route_congestion.rpt
+global_route -congestion_iterations 30 -critical_nets_percentage 5 -allow_congestion -verbose \
+  -congestion_report_file $reports/route_congestion.rpt
 set overflow [route_overflow $reports/route_congestion.rpt]
 if { $overflow > 0 } {
   write_db $level_dir/7_1_grt_congested.odb
