@@ -61,3 +61,10 @@ p24_partition_straps_cut_at_pin_edges,spm_partition,detailed route (51 passes; 1
 t38_top_pin_entry_stacks,spm_top,trial tree and global route on stand-in partition views with no strap stacks where the engine pins enter,0.6,0.0,6.8,0,,397027.6,
 t38_top_pin_entry_stacks,spm_top,trial detailed route (first pass; second stopped at 40%),,,,,21546,397027.6,
 t38_top_pin_entry_stacks,spm_top,trial detailed route first pass again alone (967 faults west of x = 12 um),,,,,21546,397027.6,
+p25_partition_repair_round_on_p24,spm_partition,func repair round on p24's route (198 cells added; every net routed again; 3 faults left unseen),-272.8,-7382.2,4.1,,3,33469.9,
+p25_partition_repair_round_on_p24,spm_partition,shift repair round (2 hold cells; 4 nets routed; stopped after 29 passes),,,,,3,33469.9,
+p25_trials_state_path_and_critical_nets,spm_partition,trial p25: state update cells moved and critical nets first; first global route,,,,1,,33469.9,
+p25_trials_state_path_and_critical_nets,spm_partition,trial p25b: state update cells moved; global route after repair congested,,,,,,33469.9,
+p25_trials_state_path_and_critical_nets,spm_partition,trial p25c: critical nets first in global route; after repair,-52.7,-1153.2,-5.8,0,,33469.9,
+t39_top_hold_delay_cells,spm_top,trial tree and global route with hold repair on the HB delay cells,-144.4,-493.0,5.0,0,,397027.6,
+t39_top_hold_delay_cells,spm_top,trial detailed route first pass (491 faults west of x = 12 um),,,,,21289,397027.6,
