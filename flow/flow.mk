@@ -198,7 +198,7 @@ $(PARTITION_DIR)/7_2_route.odb: $(PARTITION_DIR)/route.hash
 # repair on extracted wires, func mode and then hold in shift mode, each from a fresh extraction
 route-repair-partition: $(PARTITION_DIR)/7_3_repair.odb
 
-$(PARTITION_DIR)/repair.hash: $(PARTITION_DIR)/7_2_route.odb flow/route_repair.tcl flow/macro_edge_cuts.tcl flow/incremental_route.tcl flow/router_faults.tcl flow/pin_fixes.tcl flow/extract.tcl \
+$(PARTITION_DIR)/repair.hash: $(PARTITION_DIR)/7_2_route.odb flow/route_repair.tcl flow/slew_sizing.tcl flow/useful_skew.tcl flow/macro_edge_cuts.tcl flow/incremental_route.tcl flow/router_faults.tcl flow/pin_fixes.tcl flow/extract.tcl \
                               constraints/spm_partition.shift.sdc $(PARTITION_ROUTE_INPUTS) FORCE
 	$(call write_stamp)
 $(PARTITION_DIR)/7_3_repair.odb: $(PARTITION_DIR)/repair.hash
@@ -212,7 +212,7 @@ $(PARTITION_DIR)/7_3_repair.odb: $(PARTITION_DIR)/repair.hash
 # a last round on extracted wires of the repaired route, for what sign-off found there
 route-fix-partition: $(PARTITION_DIR)/7_4_fix.odb
 
-$(PARTITION_DIR)/fix.hash: $(PARTITION_DIR)/7_3_repair.odb flow/route_repair.tcl flow/macro_edge_cuts.tcl flow/incremental_route.tcl flow/router_faults.tcl flow/pin_fixes.tcl flow/extract.tcl $(PARTITION_ROUTE_INPUTS) FORCE
+$(PARTITION_DIR)/fix.hash: $(PARTITION_DIR)/7_3_repair.odb flow/route_repair.tcl flow/slew_sizing.tcl flow/useful_skew.tcl flow/macro_edge_cuts.tcl flow/incremental_route.tcl flow/router_faults.tcl flow/pin_fixes.tcl flow/extract.tcl $(PARTITION_ROUTE_INPUTS) FORCE
 	$(call write_stamp)
 $(PARTITION_DIR)/7_4_fix.odb: $(PARTITION_DIR)/fix.hash
 	$(call run_partition_stage,extract,EXTRACT_DB=$(PARTITION_DIR)/7_3_repair.odb EXTRACT_SPEF=$(PARTITION_DIR)/route_repair_fix,extract_fix)

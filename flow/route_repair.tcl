@@ -1,5 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/timing_figures.tcl
+source $flow_dir/slew_sizing.tcl
+source $flow_dir/useful_skew.tcl
 
 # repair on the routed partition
 # Global-route estimates read the routed partition 40 ps too well (run p11), so setup, hold in both modes,
@@ -73,18 +75,20 @@ if { $mode eq "fix" } {
 }
 
 # slew, capacitance, setup and hold in func mode, hold alone in shift mode
+# Slew is mended by sizing drivers up first (flow/slew_sizing.tcl), and repair_design buffers only the nets
+# that sizing leaves over the limit. Setup is repaired by sizing and threshold swaps alone in both rounds:
+# new buffers' nets were routed again through the band with detours in run p26 (-81.3 to -853.3 ps), and a
+# net that repair changes is timed on its placement estimate until the next extraction.
 if { $mode in {func fix} } {
   unset_case_analysis [get_ports {scan_en test_mode}]
+  size_slew_drivers 8 $reports/route_repair_${mode}_slew_left.txt
   repair_design
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  # A net that repair changes loses its extracted parasitics and is timed as a bare pin load, which read
-  # -3.1 ps for the first round of run p16 where extraction then found -132.5 ps. The fix round therefore
-  # only resizes and swaps thresholds for setup, which keeps every net's extracted wire valid.
-  if { $mode eq "func" } {
-    repair_timing -setup -repair_tns 100 -skip_buffer_removal
-  } else {
-    repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning
-  }
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning
+  # what sizing leaves, by later clocks at the captures (flow/useful_skew.tcl), and sizing once more for the
+  # paths that the later clocks launch
+  puts "route repair: [lag_capture_clocks $block 5.0 6 16 $reports/route_repair_${mode}_skew.txt] clock buffers for useful skew"
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning
 }
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 
