@@ -85,10 +85,11 @@ if { $mode in {func fix} } {
   repair_design
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning
-  # what sizing leaves, by later clocks at the captures (flow/useful_skew.tcl), and sizing once more for the
-  # paths that the later clocks launch
-  puts "route repair: [lag_capture_clocks $block 5.0 6 16 $reports/route_repair_${mode}_skew.txt] clock buffers for useful skew"
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning
+  # what sizing leaves, by later clocks at the captures (flow/useful_skew.tcl), and then the few paths left
+  # with every move: a trial on run p27's func round left one output, 3.3 ps short behind a launch flop
+  # that the tree clocks 29 ps after the mean and two buffers in series, which sizing alone cannot mend
+  puts "route repair: [lag_capture_clocks $block 5.0 6 16 70.0 $reports/route_repair_${mode}_skew.txt] clock buffers for useful skew"
+  repair_timing -setup -repair_tns 100
 }
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 

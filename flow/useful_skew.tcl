@@ -14,8 +14,9 @@
 # corner less than the slow one. Up to $hold_pins input pins are left to hold repair (a data macro's eight
 # address pins had 18 to 27 ps of hold, its write data 90 ps and more), so the hold room is the next
 # pin's. A register on a port path also stays within 30 ps of the flops' mean arrival, the partition's
-# limit for port registers. Buffers are added at the pin, one at a time, until the pin's SS arrival has
-# grown by the lag or $most buffers stand there.
+# limit for port registers, and a flop within $spread of the earliest flop's arrival, inside the
+# partition's skew limit of 80 ps. Buffers are added at the pin, one at a time, until the pin's SS arrival
+# has grown by the lag or $most buffers stand there.
 # Writes one line for each pin to $report and returns the number of buffers added.
 
 # register clock pins that a clock pin reaches, itself included
@@ -65,9 +66,9 @@ proc skew_on_port_path { pin } {
   return 0
 }
 
-proc lag_capture_clocks { block margin most hold_pins report } {
+proc lag_capture_clocks { block margin most hold_pins spread report } {
   set dbu [$block getDbUnitsPerMicron]
-  set mean [lindex [flop_clock_arrivals slow] 1]
+  lassign [flop_clock_arrivals slow] earliest mean
   # worst miss behind each clock pin
   set needs {}
   set pins {}
@@ -85,7 +86,7 @@ proc lag_capture_clocks { block margin most hold_pins report } {
     }
   }
   set stream [open $report w]
-  puts $stream [format "flop clock mean at slow %.1f ps, margin %.1f ps" $mean $margin]
+  puts $stream [format "flop clock at slow: earliest %.1f ps, mean %.1f ps; margin %.1f ps" $earliest $mean $margin]
   set total 0
   set index 0
   dict for {name need} $needs {
@@ -123,6 +124,10 @@ proc lag_capture_clocks { block margin most hold_pins report } {
     if { $on_port } {
       set room [expr { min($room, $mean + 30.0 - $start) }]
     }
+    set master [get_name [get_property [get_cells -of_objects $pin] liberty_cell]]
+    if { ![string match fake* $master] && ![string match ICG* $master] } {
+      set room [expr { min($room, $earliest + $spread - $start) }]
+    }
     set lag [expr { min($need, $room) }]
     set added 0
     set step 20.0
@@ -134,7 +139,6 @@ proc lag_capture_clocks { block margin most hold_pins report } {
       }
       # A BUFx2 in front of a macro's clock pin (25 fF) added 79 ps at SS in a trial, more than the room of
       # some and a slow edge at the pin, so macros get a BUFx6f; flops and clock gates a BUFx2 (27 ps).
-      set master [get_name [get_property [get_cells -of_objects $pin] liberty_cell]]
       set cell BUFx2_ASAP7_75t_R
       if { [string match fake* $master] } {
         set cell BUFx6f_ASAP7_75t_R
