@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/timing_figures.tcl
 set ::clock_tree_built 1
-open_stage $level_dir/7_4_fix.odb
+open_stage $level_dir/7_5_skew.odb
 set reports $level_dir/reports
 set_propagated_clock [all_clocks]
 

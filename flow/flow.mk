@@ -141,7 +141,7 @@ PARTITION_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 PARTITION_CELL_GDS = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 PARTITION_ROUTE_INPUTS = flow/setup.tcl flow/timing_figures.tcl constraints/spm_partition.func.sdc $(SHARED_CONSTRAINTS)
 
-.PHONY: cts-partition global-route-partition route-partition route-repair-partition route-fix-partition finish-partition gds-partition
+.PHONY: cts-partition global-route-partition route-partition route-repair-partition route-fix-partition route-skew-partition finish-partition gds-partition
 
 # $(1) stage script, $(2) more settings of its environment, $(3) log name if not the script's
 define run_partition_stage
@@ -219,7 +219,17 @@ $(PARTITION_DIR)/7_4_fix.odb: $(PARTITION_DIR)/fix.hash
 	$(call run_partition_stage,route_repair,ROUTE_REPAIR_MODE=fix,route_repair_fix)
 	$(call run_incremental_route,$(PARTITION_DIR),$(PARTITION_DIR)/7_4_fix_groute.odb,$(PARTITION_DIR)/7_4_fix.odb,$(PARTITION_DIR)/reports/route_repair_fix_drc.rpt,$(PARTITION_DIR)/reports/route_repair_fix_counts.txt,route_repair_fix_route,ROUTE_ALL_NETS=1)
 
-$(PARTITION_DIR)/finish.hash: $(PARTITION_DIR)/7_4_fix.odb flow/finish.tcl $(PARTITION_ROUTE_INPUTS) FORCE
+# later clocks and slew on the fixed route, judged on its extraction alone
+route-skew-partition: $(PARTITION_DIR)/7_5_skew.odb
+
+$(PARTITION_DIR)/skew.hash: $(PARTITION_DIR)/7_4_fix.odb flow/route_skew.tcl flow/slew_sizing.tcl flow/useful_skew.tcl flow/incremental_route.tcl flow/router_faults.tcl flow/extract.tcl $(PARTITION_ROUTE_INPUTS) FORCE
+	$(call write_stamp)
+$(PARTITION_DIR)/7_5_skew.odb: $(PARTITION_DIR)/skew.hash
+	$(call run_partition_stage,extract,EXTRACT_DB=$(PARTITION_DIR)/7_4_fix.odb EXTRACT_SPEF=$(PARTITION_DIR)/route_skew,extract_skew)
+	$(call run_partition_stage,route_skew)
+	$(call run_incremental_route,$(PARTITION_DIR),$(PARTITION_DIR)/7_5_skew_groute.odb,$(PARTITION_DIR)/7_5_skew.odb,$(PARTITION_DIR)/reports/route_skew_drc.rpt,$(PARTITION_DIR)/reports/route_skew_counts.txt,route_skew_route)
+
+$(PARTITION_DIR)/finish.hash: $(PARTITION_DIR)/7_5_skew.odb flow/finish.tcl $(PARTITION_ROUTE_INPUTS) FORCE
 	$(call write_stamp)
 $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/finish.hash
 	$(call run_partition_stage,finish)
