@@ -10,8 +10,90 @@ source $flow_dir/useful_skew.tcl
 # 21 endpoints, with slew over the limit at 71 pins on two port queues' select nets. This stage takes the
 # fixed route and its extraction and first gives the failing captures later clocks, which changes no
 # signal net and is judged on extracted wires throughout. Slew is then mended by sizing the drivers
-# (replace_cell keeps each net's extracted wire) and repair_design buffers what sizing leaves, and hold
-# is repaired. Only the touched nets are routed again, around the kept wires (flow/incremental_route.tcl).
+# (replace_cell keeps each net's extracted wire), the nets that sizing leaves are split, and hold is
+# repaired. Only the touched nets are routed again, around the kept wires (flow/incremental_route.tcl).
+# the far loads of each net that sizing leaves over the slew limit, on a buffer of their own
+# repair_design judges a net again on its placement estimate once its driver is sized, and took the nets
+# left after sizing in run p27's first try of this stage for mended with one buffer among eight, where
+# extraction found two port queue select nets over the limit at 66 loads (BUFx24 drivers, 15 to 29 loads
+# over 60 um and more, the wire's resistance setting the slew). Here the loads farther from the driver
+# than the median go on a BUFx6f at their centre, so that neither part carries the whole wire. Each net
+# is read from the extracted wires, before any of them is changed. Returns the number of nets split.
+proc split_slow_nets { block report } {
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [slew_violating_nets $report]
+  set stream [open $report w]
+  set split 0
+  dict for {name net} $nets {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if { [llength $drivers] != 1 } {
+      puts $stream "$name: no single cell driver, left"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found dx dy
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend loads [list [expr { abs($x - $dx) + abs($y - $dy) }] $x $y $pin]
+    }
+    if { [llength $loads] < 2 } {
+      puts $stream "$name: one load, left"
+      continue
+    }
+    set loads [lsort -real -index 0 $loads]
+    set far [lrange $loads [expr { [llength $loads] / 2 }] end]
+    set cx [expr { [tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / double([llength $far]) / $dbu }]
+    set cy [expr { [tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]) / $dbu }]
+    set index 0
+    while { [$block findInst slew_split_$index] ne "NULL" } {
+      incr index
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [lmap load $far { lindex $load 3 }] \
+      -location [list $cx $cy] -buffer_name slew_split_$index -net_name slew_split_net_$index
+    puts $stream [format "%s: %d of %d loads on slew_split_%d at (%.1f, %.1f) um" $name [llength $far] \
+      [llength $loads] $index $cx $cy]
+    incr split
+  }
+  close $stream
+  return $split
+}
+
+# threshold swaps to SLVT on the paths that still fail, judged on the extracted wires
+# A swap between the kit's thresholds keeps the cell's outline and pins, so no wire changes. Each round
+# swaps every L or R cell on the worst path of each failing endpoint. Returns the number of swaps.
+proc swap_failing_paths_to_slvt { rounds } {
+  set swaps 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set changed 0
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max 0.0] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] ne "output" || [get_property $pin is_port] } {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_name [get_property $cell liberty_cell]]
+        if { ![regexp {^(.+_ASAP7_75t_)(L|R)$} $master -> stem] || [string match SDF* $master] \
+             || [string match ICG* $master] } {
+          continue
+        }
+        set faster [lindex [get_lib_cells -quiet */${stem}SL] 0]
+        if { $faster eq "" } {
+          continue
+        }
+        replace_cell $cell $faster
+        incr changed
+      }
+    }
+    incr swaps $changed
+    if { $changed == 0 } {
+      break
+    }
+  }
+  return $swaps
+}
+
 set ::clock_tree_built 1
 set reports $level_dir/reports
 open_stage $level_dir/7_4_fix.odb
@@ -33,23 +115,41 @@ global_route -start_incremental
 
 puts "route skew: [lag_capture_clocks $block 5.0 6 16 70.0 $reports/route_skew_lags.txt] clock buffers for useful skew"
 write_timing_figures $reports/route_skew_lagged.txt
+puts "route skew: [swap_failing_paths_to_slvt 4] threshold swaps to SLVT on failing paths"
+write_timing_figures $reports/route_skew_swapped.txt
 unset_case_analysis [get_ports {scan_en test_mode}]
 size_slew_drivers 8 $reports/route_skew_slew_left.txt
-repair_design
+puts "route skew: [split_slow_nets $block $reports/route_skew_split.txt] slow nets split"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 
 # new and resized cells placed, the rest held, and the wires of every net on them taken out, as in the
 # repair rounds (flow/route_repair.tcl)
+# a threshold swap keeps the cell's outline and pins, so its cell stays and its wires are kept
+proc same_outline { before after } {
+  regsub {_ASAP7_75t_(L|R|SL)$} $before "" stem_before
+  regsub {_ASAP7_75t_(L|R|SL)$} $after "" stem_after
+  set master_before [[ord::get_db] findMaster $before]
+  set master_after [[ord::get_db] findMaster $after]
+  return [expr { $stem_before eq $stem_after && [$master_before getWidth] == [$master_after getWidth] \
+                 && [$master_before getHeight] == [$master_after getHeight] }]
+}
 set added 0
 set resized 0
+set swapped 0
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name] } {
     incr added
   } elseif { [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
-    incr resized
+    if { [same_outline [lindex [dict get $before $name] 0] [[$inst getMaster] getName]] } {
+      incr swapped
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    } else {
+      incr resized
+    }
   } elseif { [$inst getPlacementStatus] eq "PLACED" && [lindex [dict get $before $name] 1] eq [$inst getLocation] } {
     $inst setPlacementStatus LOCKED
     lappend held $inst
@@ -63,7 +163,8 @@ check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] \
+       && [same_outline [lindex [dict get $before $name] 0] [[$inst getMaster] getName]] } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -78,7 +179,8 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts [format "route skew: %d cells added, %d resized, %d nets to route again" $added $resized [dict size $touched]]
+puts [format "route skew: %d cells added, %d resized, %d swapped in place, %d nets to route again" $added $resized \
+  $swapped [dict size $touched]]
 global_route -end_incremental
 
 set stream [open $reports/route_skew_counts.txt w]
