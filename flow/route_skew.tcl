@@ -17,8 +17,9 @@ source $flow_dir/useful_skew.tcl
 # left after sizing in run p27's first try of this stage for mended with one buffer among eight, where
 # extraction found two port queue select nets over the limit at 66 loads (BUFx24 drivers, 15 to 29 loads
 # over 60 um and more, the wire's resistance setting the slew). Here the loads farther from the driver
-# than the median go on a BUFx6f at their centre, so that neither part carries the whole wire. Each net
-# is read from the extracted wires, before any of them is changed. Returns the number of nets split.
+# than the median go on a BUFx6f at their centre, so that neither part carries the whole wire, and a single
+# load gets the buffer halfway along. Each net is read from the extracted wires, before any of them is
+# changed. Returns the number of nets split.
 proc split_slow_nets { block report } {
   set dbu [$block getDbUnitsPerMicron]
   set nets [slew_violating_nets $report]
@@ -36,18 +37,16 @@ proc split_slow_nets { block report } {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       lappend loads [list [expr { abs($x - $dx) + abs($y - $dy) }] $x $y $pin]
     }
-    if { [llength $loads] < 2 } {
-      puts $stream "$name: one load, left"
-      continue
-    }
     set loads [lsort -real -index 0 $loads]
     set far [lrange $loads [expr { [llength $loads] / 2 }] end]
     set cx [expr { [tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / double([llength $far]) / $dbu }]
     set cy [expr { [tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]) / $dbu }]
-    set index 0
-    while { [$block findInst slew_split_$index] ne "NULL" } {
-      incr index
+    # a net with one load gets its buffer halfway along, as a repeater
+    if { [llength $loads] == 1 } {
+      set cx [expr { ($cx + double($dx) / $dbu) / 2.0 }]
+      set cy [expr { ($cy + double($dy) / $dbu) / 2.0 }]
     }
+    set index $split
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [lmap load $far { lindex $load 3 }] \
       -location [list $cx $cy] -buffer_name slew_split_$index -net_name slew_split_net_$index
     puts $stream [format "%s: %d of %d loads on slew_split_%d at (%.1f, %.1f) um" $name [llength $far] \
@@ -113,10 +112,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-puts "route skew: [lag_capture_clocks $block 5.0 6 16 70.0 $reports/route_skew_lags.txt] clock buffers for useful skew"
-write_timing_figures $reports/route_skew_lagged.txt
-puts "route skew: [swap_failing_paths_to_slvt 4] threshold swaps to SLVT on failing paths"
-write_timing_figures $reports/route_skew_swapped.txt
+# two passes, since a swap on a launch's path gives the next pass room for a later clock
+foreach pass {1 2} {
+  puts "route skew: [lag_capture_clocks $block 5.0 6 16 70.0 $reports/route_skew_lags_$pass.txt] clock buffers for useful skew"
+  write_timing_figures $reports/route_skew_lagged_$pass.txt
+  puts "route skew: [swap_failing_paths_to_slvt 4] threshold swaps to SLVT on failing paths"
+  write_timing_figures $reports/route_skew_swapped_$pass.txt
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 size_slew_drivers 8 $reports/route_skew_slew_left.txt
 puts "route skew: [split_slow_nets $block $reports/route_skew_split.txt] slow nets split"
