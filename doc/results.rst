@@ -15,7 +15,8 @@ Results by run
 
 Every row names the run that made its figures. They come from the runs
 named, made between commit 0553d20 and commit 436ee69, which records run
-p24, and runs p26 and t40, made at commits 3e1ba12 to 173c2e2. Timing figures rest on the macros'
+p24, runs p26 and t40, made at commits 3e1ba12 to 173c2e2, and runs p27 and t41, made at commits
+bc57b90 to c5245c8. Timing figures rest on the macros'
 typical-only timing views with a 10% derate and are estimates. Those of
 placement, the tree and global route also rest on wire estimates, and only the
 rows that name extraction or flat timing on routed levels come from extracted
@@ -131,6 +132,44 @@ wires.
        routing 2 faults, setup -90.3 ps (86 endpoints), outputs -4.2 ps (2),
        hold +3.2 ps at FF, slew over 250 ps at 392 pins
      - p19
+   * - Partition after the func repair round with slew sizing before
+       buffering and setup by sizing alone, its route of every net extracted
+     - no router fault; setup 0, hold 0
+     - 0 faults; setup -62.9 ps (59 endpoints), slew over 250 ps at 136 pins;
+       on this extraction, later clocks at the captures and a last repair
+       with every move met setup in the round's own estimate, hold +5.1 ps at
+       FF
+     - p27
+   * - Partition after the func, shift and fix repair rounds with later
+       clocks, extracted at the finish stage
+     - no router fault; setup 0, hold 0
+     - 0 faults (func: every net routed again, 17 passes; shift and fix:
+       touched nets around the kept wires, 5 and 9 passes); setup -42.6 ps (21
+       endpoints, sub-bank 3's data macro write data and lane checks), hold
+       +5.3 ps at FF, slew over 250 ps at 71 pins, flop clock spread 46.2 ps
+     - p27
+   * - Partition whole sign-off of the fixed route
+     - SIGNOFF PASS
+     - FAIL: 25 checks pass (routing's rules, drc, lvs, clocks, IR drop,
+       equivalence, bench, gate-level simulation among them); setup -42.6 ps
+       (21 endpoints), slew at 68 pins at SS, and the record's figures; the
+       pending row of routing fails as stale
+     - p27
+   * - Partition after the skew stage (later clocks, threshold swaps, slew
+       splits on the fixed route's extraction), extracted at the finish stage
+     - no router fault; setup 0, hold 0
+     - 0 faults (61 nets around the kept wires, 7 passes after a restart);
+       setup -0.9 ps (4 endpoints, sub-bank 3's state macro write data), hold
+       +5.3 ps at FF, no slew or capacitance miss, flop clock spread 47.3 ps
+     - p27
+   * - Partition whole sign-off after the skew stage
+     - SIGNOFF PASS
+     - SIGNOFF FAIL: 25 checks pass (routing's rules, drc, lvs, clocks, IR drop,
+       electrical's slew and capacitance limits, equivalence, bench, gate-level
+       simulation among them); setup -0.9 ps at 4 endpoints and the record's
+       figures stay open; routing and electrical fail only on their stale
+       pending rows, which came out
+     - p27
    * - ECO stage on run p19's route
      - at most 150 cells added, 1% moved; route clean
      - 76 gates (25 spares, 51 new cells), 8 removed, new cells legalized
@@ -212,6 +251,13 @@ wires.
      - +1.8 ps placed; -64.9 ps at global route without repair (return
        merge into the vector hub), no overflow
      - t40
+   * - Top tree and global route on the hand-off views of run p27's fixed
+       partition (not signed off)
+     - setup 0, hold 0, no overflow
+     - tree: setup -0.5 ps (2 endpoints), hold +27.1 ps at SS and +8.8 ps at
+       FF, shift-mode hold +29.4 and +10.0 ps; global route after repair: setup
+       -0.9 ps (1), hold +30.0 and +8.4 ps, no overflow
+     - t41
    * - Throughput
      - at least 4,000 lines per 1,000 cycles
      - 4,000

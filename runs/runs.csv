@@ -80,3 +80,10 @@ p26_partition_from_empty_build,spm_partition,func repair round; route of every n
 p26_partition_from_empty_build,spm_partition,func repair round with the cut keep-outs set clear of the next track; route stopped at pass 27,,,,,3,33469.9,
 p26_partition_from_empty_build,spm_partition,func repair round with M3 and M5 also blocked outside the pin edges; route of every net (13 passes),,,,,0,33469.9,
 p26_partition_from_empty_build,spm_partition,func repair round route extracted apart (165 slew buffers),-853.3,-46766.9,4.9,,0,33469.9,
+p27_partition_repair_by_sizing_and_useful_skew,spm_partition,func repair round with slew sizing before buffering and setup by sizing alone; route of every net (first try) extracted,-62.9,-878.4,4.9,,0,33469.9,
+p27_partition_repair_by_sizing_and_useful_skew,spm_partition,func repair round with later clocks and a last repair with every move; route of every net (17 passes) extracted,-63.9,-592.7,4.6,,0,33469.9,
+p27_partition_repair_by_sizing_and_useful_skew,spm_partition,shift repair round (1 hold cell; 2 nets routed around the kept wires in 5 passes),,,,,0,33469.9,
+p27_partition_repair_by_sizing_and_useful_skew,spm_partition,fix round (41 cells resized; 125 nets routed around the kept wires in 9 passes) extracted at finish,-42.6,-303.9,5.3,,0,33469.9,
+p27_partition_repair_by_sizing_and_useful_skew,spm_partition,skew stage (later clocks; SLVT swaps; slew splits; 61 nets routed around the kept wires in 7 passes after a restart) extracted at finish,-0.9,-2.4,5.3,,0,33469.9,
+t41_top_tree_and_global_route_on_p27_views,spm_top,tree with shift-mode hold repair on the hand-off views of run p27's fixed partition,-0.5,-0.9,8.8,,,397027.6,
+t41_top_tree_and_global_route_on_p27_views,spm_top,global route after repair on the same views,-0.9,-0.9,8.4,0,,397027.6,

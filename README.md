@@ -29,11 +29,11 @@ placement pictures are in `doc/results.rst`.
 
 | Target | Limit | Measured | Run | ECO revision |
 |---|---|---|---|---|
-| Partition setup at sign-off | setup 0 | -78.0 ps (35 endpoints), outputs -5.7 ps (17); run p19's route -90.3 ps (86 endpoints), outputs -4.2 ps (2) | p16, p19 | not run |
-| Partition hold at sign-off | hold 0 | +3.2 ps at FF | p19 | not run |
-| Top setup at sign-off | setup 0 | -120.1 ps (34 endpoints), extracted after one router pass (54,657 faults left); +13.2 ps at global route on run p19's partition views | t26, t27; t33 | not run |
-| Top hold at sign-off | hold 0 | -221.7 ps at SS and -321.1 ps at FF on the same route; +30.1 ps at SS and +7.2 ps at FF at global route | t26, t27; t33 | not run |
-| Partition router faults | no router fault | 0 faults, sign-off's routing, drc and lvs pass; the current flow's route 2 faults after 51 passes, its first repair round with every net routed again 7 after 42 passes (unfinished); with the via keep-outs in the base route 6 after 19 passes, all at one pin edge 0.26 um from a strap (stopped); with the straps cut back beside the pin edges, 1 after 51 passes (an M2 spacing at the same pin edge); its repair round with every net routed again 3 at the same edge after 3 h 14 min; with the critical nets first in the global route, 0 after 35 passes, and its first repair round's route of every net 0 after 13 passes with M3, M5 and the cuts blocked beside the pin edges (3 vias inside the keep-outs before) | p16, p19, p22, p24, p25, p26 | 7 after six passes, 2 of them the base route's, stopped (e01) |
+| Partition setup at sign-off | setup 0 | -0.9 ps (4 endpoints) after the repair rounds and the skew stage; the fixed route before that stage -42.6 ps (21) | p27 | not run |
+| Partition hold at sign-off | hold 0 | +5.3 ps at FF | p27 | not run |
+| Top setup at sign-off | setup 0 | -120.1 ps (34 endpoints), extracted after one router pass (54,657 faults left); -0.9 ps (1 endpoint) at global route on run p27's partition views | t26, t27; t41 | not run |
+| Top hold at sign-off | hold 0 | -221.7 ps at SS and -321.1 ps at FF on the same route; +30.0 ps at SS and +8.4 ps at FF at global route on run p27's partition views | t26, t27; t41 | not run |
+| Partition router faults | no router fault | 0 faults after the repair rounds and the skew stage, sign-off's routing, drc and lvs pass on the fixed route; the base route 0 after 35 passes, its func round's route of every net 0 after 17, the shift, fix and skew stages' routes of their touched nets 0 after 5, 9 and 7 | p26, p27 | 7 after six passes, 2 of them the base route's, stopped (e01) |
 | Top router faults | no router fault | 2,611 after three passes (24,440 after the first); trials with the spine's ends re-planned, on stand-in partition views: 22,768 after the first, 21,043 with the rows moved apart from the ends, 21,546 with the strap stacks removed where the engine pins enter (967 west of x = 12 um against 954), 21,289 with hold repair on the delay cells (491 there; setup -144.4 ps at global route, off main) | t34, t33, t35, t36, t38, t39 | not run |
 | Insertion delay | 595 ps from the corner pin, 350 ps in a partition | flat timing of both routed levels: 660.4 ps to the latest flop at SS (missed), 503.7 ps at FF, partition pins at 387 to 397 ps and flops up to 264 ps behind them; 571.7 ps at SS at the top's tree stage (estimate, partition pins at 331 ps) | t28; t33 | not run |
 | Skew | 100 ps block-wide, 80 ps in a partition | flat timing: block-wide 89.4 ps at SS and 81.5 ps at FF, 61.9 and 55.0 ps in each partition | t28 | not run |
@@ -56,7 +56,8 @@ placement pictures are in `doc/results.rst`.
 
 The figures run by run are in `doc/results.rst` (*Results by run*).
 The table's figures come from the runs named, made between commits 0553d20
-and 9ee0afd, and runs p26 and t40 and the function checks at commit 3e1ba12. Timing figures rest on the
+and 9ee0afd, runs p26 and t40 and the function checks at commit 3e1ba12, and runs p27 and t41 at
+commits bc57b90 to c5245c8. Timing figures rest on the
 macros' typical-only timing views with a 10% derate. Those of placement, the
 tree and global route also rest on wire estimates, and the others come from
 extracted wires of the routed levels.
@@ -69,6 +70,10 @@ extracted wires of the routed levels.
   models.
 - The partition's RTL in its second revision, frozen at commit 56cc1aa
   (specification, *RTL freeze*).
+- The partition's route after the repair rounds and the skew stage (run p27)
+  passes sign-off's routing, drc, lvs, clocks, IR drop and electrical checks:
+  no router fault, no slew or capacitance miss, flop clocks within their slew
+  and skew limits.
 - The top's RTL in its third revision with the return merge (*Return merge*),
   proven equivalent at the hub response register by k-induction. Each half's
   return data enters the hub as one bus, and 41% fewer nets cross the hub's
@@ -126,23 +131,37 @@ extracted wires of the routed levels.
   the interface gives (*Resets*). In `test_mode` it checks edge 2.
 - Top IR drop. No drop has been measured on the top's current grid. It is
   measured by the top's sign-off on a route of this grid without supply shorts.
-- Partition route and repair. The straps are cut away within 1 um outside
-  the memories' pin edges, and the global route gives the 5% most critical
-  nets preference in its congestion rounds. Built from an empty folder
-  (run p26), the global route ends without overflow at -43.7 ps at 34
-  endpoints after the stage's repair, with hold at FF +0.6 ps, and the base
-  route ends without a fault after 35 passes. Extracted, it misses setup by
-  81.3 ps at 91 endpoints, led by sub-bank 1's read select into port 3's
-  return data. The repair round now estimates the nets it changes from their
-  placement instead of timing them as bare pins, and it blocks M3, M5 and
-  the cuts beside the memories' pin edges, where its routes had ended on
-  vias inside the keep-outs. Its route of every net then ends without a
-  fault, but setup reads -853.3 ps at 137 endpoints after it, because the
-  nets of its 165 slew buffers were routed again through the crowded band
-  with long detours (a 35 um net at 88.4 fF). A repair round that adds
-  buffers after the route cannot close this partition. Timing has to close
-  before the detailed route, with only resizing after it. No routed
-  partition of the current flow has passed the repair rounds.
+- Partition sign-off. The repair rounds after the route size slew drivers
+  up before repair_design buffers what is left, repair setup by sizing and
+  threshold swaps alone, and give failing captures later clocks where their
+  launches and hold leave room (`flow/useful_skew.tcl`). A last stage after
+  the fix round (`flow/route_skew.tcl`) takes later clocks, threshold swaps to
+  SLVT and load splits judged on the fixed route's extraction alone, and
+  routes only the touched nets around the kept wires. Run p27, on run p26's
+  base route: the fixed route, signed off, passes 25 checks, routing, drc,
+  lvs, clocks, IR drop and equivalence among them, and misses setup by 42.6
+  ps at 21 endpoints and slew at 68 pins. The last stage
+  then takes setup to -0.9 ps at 4 endpoints (sub-bank 3's state macro write
+  data from its own read data, whose write clock has no hold room left for
+  one more buffer) with no slew miss, hold +5.3 ps at FF and 0 router faults.
+  Signed off again, it passes 25 checks; setup and the record's figures stay
+  open, and routing and electrical failed only on their pending rows, which
+  came out.
+- Repair estimates. A repair round judges the nets that it changes on their
+  placement estimates until the next extraction. In run p27's fix round that
+  read sub-bank 3's write paths as met, and extraction after its route found
+  -42.6 ps there. The global route stage leaves slew misses on its own
+  estimate (122 load pins in run p26), since its repair_design runs ahead of
+  the timing repairs; sizing there after the timing repairs stopped the
+  estimator (`EST-0104 inconsistent parasitics state`) and is not in the
+  flow.
+- Write data selects far from their macros. The port queues' slot selects
+  reach sub-banks 0 and 3 through write data selects that the band's spread
+  step draws back towards the port queues, about 100 um from the macros
+  (runs p19 and p27). Held over their own columns, the selects gain at the
+  tree stage, but global route then no longer ends without overflow (runs p20
+  and p21). The later clocks of the data macros cover it where the macros'
+  read paths leave room.
 - Spine delay. The repeated spine buses cost up to 1.25 ps/um, so that the
   worst request takes 694 ps from the hub register to the farthest
   partition's pin against 270 ps in the timing budgets
@@ -155,36 +174,6 @@ extracted wires of the routed levels.
   the 3.3 um beside the end partitions, where half of the east end's first
   pass faults lay (run t35). With the rows 7.2 um apart and 10.8 um from the
   ends, the trial's first pass found 12 there and 21,043 in all (run t36).
-- Partition route. Run p16 routed without a fault and passed routing, drc
-  and lvs, with its band spread after global placement (run p15), a buffer at
-  every output pin, vias kept off the memories' pin edges and two repair
-  rounds on extracted wires. The current flow's route ended with 2 faults
-  after 51 passes, and its first repair round's route, restarted past its
-  stop on a scan flop's pin without access point, stood at 673 faults after
-  eight passes of the touched nets. Routing every net again on the kept
-  global routes, the round's route came down to 7 faults after 42 passes,
-  still unfinished at this record (run p19).
-- Partition setup after the route. The best is -78.0 ps at 35 endpoints, a
-  state macro's read data to a data macro clock gate, with the outputs at
-  -5.7 ps (run p16). Each repair round after the route routes its changed nets
-  again through the crowded band with detours, so timing has to close before
-  the detailed route.
-- Partition setup before the route. The tree stage misses only at output
-  ports, by 20.9 ps (run p18), but global route after repair misses by 141.3
-  ps at 93 endpoints (run p19). The port queues' slot selects reach the far
-  sub-banks' data macros through write data selects that the band's spread
-  step draws back between the port queues, about 130 um from the macros,
-  whose wires then detour along the core's foot.
-- Write data selects over their columns. Held over their own columns, the
-  selects gain at the tree stage (-4.3 ps), but global route then no longer
-  ends without overflow (runs p20 and p21), and the spread step is as it was.
-- Run p19's route at sign-off, without its repair rounds. It passes 24 of the
-  command's checks, lvs, drc and equivalence among them, and its flop clocks
-  meet their slew and skew limits. It fails on the route's 2 faults, on setup
-  by 90.3 ps at 86 endpoints and the outputs by 4.2 ps, and on slew at 392
-  pins on the long write data nets, which the first repair round buffers.
-- Partition hold and slew at run p16. Hold missed by 6.1 ps at one scan input
-  at FF, and 65 pins exceeded the slew limit.
 - Top route. The router's first pass on run p19's routed partition views,
   with the spine layer plan, left 24,440 faults, 31% fewer than run t31's,
   with the most shorts now on M6 (run t33). Run t31's first pass left 31,551
@@ -192,9 +181,13 @@ extracted wires of the routed levels.
 - Top layout of the current RTL. The top with the mended reset stage is
   synthesized, placed and globally routed on the partition's planning views
   (run t40, placement +1.8 ps, global route without repair -64.9 ps, no
-  overflow), and its early sign-off passes. Its tree, route and whole
-  sign-off wait for the routed partition's hand-off views. The routed top of
-  runs t26 to t34 holds the reset stage before the mend.
+  overflow), and its early sign-off passes. On the hand-off views of run
+  p27's fixed partition, which is not signed off, the top's tree stage reads
+  setup -0.5 ps at 2 endpoints and hold +27.1 ps at SS and +8.8 ps at FF,
+  shift-mode hold +29.4 and +10.0 ps, and its global route -0.9 ps at one
+  endpoint after repair, hold +30.0 and +8.4 ps, no overflow (run t41). Its
+  detailed route and whole sign-off have not run. The routed top of runs t26
+  to t34 holds the reset stage before the mend.
 - Top timing. On run p19's routed partition views the top's tree and global
   route meet setup and hold without overflow, with the latest flop at 571.7
   ps by estimate (run t33).
