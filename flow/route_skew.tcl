@@ -123,8 +123,10 @@ foreach pass {1 2} {
 # data pins share one hold room. Run p27's stage left sub-bank 3's state macro write data at -0.9 ps, its
 # write clock refused with 10.1 ps of hold room after the margin at the write data pins (23.5 ps at FF
 # before), where one buffer adds about 20 ps at SS and less at FF. A last pass asks 15 ps past each miss
-# left, adds at most one buffer at each pin, and leaves hold to hold repair (200 pins, more than a macro has).
-puts "route skew: [lag_capture_clocks $block 15.0 1 200 70.0 $reports/route_skew_lags_3.txt] clock buffers for the misses left"
+# left, adds at most one buffer at each pin, and leaves hold to hold repair. lag_capture_clocks counts a
+# macro's input pins twice where the pin that it delays is the macro's own (its cell and the cell it clocks),
+# so 400 pins, more than twice what a macro has.
+puts "route skew: [lag_capture_clocks $block 15.0 1 400 70.0 $reports/route_skew_lags_3.txt] clock buffers for the misses left"
 write_timing_figures $reports/route_skew_lagged_3.txt
 unset_case_analysis [get_ports {scan_en test_mode}]
 size_slew_drivers 8 $reports/route_skew_slew_left.txt
