@@ -155,6 +155,12 @@ extracted wires of the routed levels.
   the timing repairs; sizing there after the timing repairs stopped the
   estimator (`EST-0104 inconsistent parasitics state`) and is not in the
   flow.
+- Later clocks' hold room. `lag_capture_clocks` counts a macro's input pins
+  twice where the pin that it delays is the macro's own clock pin, so the
+  hold room that it leaves a macro is stricter than its `hold_pins` argument
+  says (the 9th least hold slack in place of the 17th in the repair rounds).
+  It also takes a buffer to delay FF as much as SS. Mending it changes the
+  repair rounds' inputs and reruns them.
 - Write data selects far from their macros. The port queues' slot selects
   reach sub-banks 0 and 3 through write data selects that the band's spread
   step draws back towards the port queues, about 100 um from the macros
