@@ -16,7 +16,7 @@ Results by run
 Every row names the run that made its figures. They come from the runs
 named, made between commit 0553d20 and commit 436ee69, which records run
 p24, runs p26 and t40, made at commits 3e1ba12 to 173c2e2, and runs p27 and t41, made at commits
-bc57b90 to c5245c8. Timing figures rest on the macros'
+bc57b90 to 093dd65. Timing figures rest on the macros'
 typical-only timing views with a 10% derate and are estimates. Those of
 placement, the tree and global route also rest on wire estimates, and only the
 rows that name extraction or flat timing on routed levels come from extracted
@@ -169,6 +169,17 @@ wires.
        simulation among them); setup -0.9 ps at 4 endpoints and the record's
        figures stay open; routing and electrical fail only on their stale
        pending rows, which came out
+     - p27
+   * - Partition after the skew stage's last pass (a later write clock for
+       sub-bank 3's state macro), extracted at the finish stage
+     - no router fault; setup 0, hold 0; SLVT at most 32%
+     - 0 faults (82 nets around the kept wires, 7 passes after a restart); no
+       setup miss, hold +5.3 ps at FF, no slew or capacitance miss, flop clock
+       spread 47.2 ps; SLVT 30.6%
+     - p27
+   * - Partition whole sign-off after the last pass
+     - SIGNOFF PASS
+     - SIGNOFF PASS
      - p27
    * - ECO stage on run p19's route
      - at most 150 cells added, 1% moved; route clean
@@ -345,13 +356,12 @@ Layout pictures
    :width: 100%
    :alt: Routed partition
 
-   The finished partition of run p16, routed without a fault, drawn with its
-   signal wires (supply and cells hidden). The eight data macros stand in four
-   columns along the south edge, with the sub-banks' logic and wires in the
-   channels between them. The port logic's wires run east and west in the band
-   along the spine edge to the north, and the ring pins are on the short
-   edges. The picture was drawn by ``flow/image.tcl`` from the run's final
-   database and scaled to 1,000 pixels.
+   The signed-off partition of run p27 (the skew stage's final database),
+   drawn by ``flow/image.tcl`` with ``IMAGE_STAGE=final``: signal wires only
+   (supply and cells hidden). The eight data macros stand in four columns
+   along the south edge, with the sub-banks' logic and wires in the channels
+   between them; the port logic's wires run east and west in the band along
+   the north edge.
 
 .. figure:: images/partition_placed.png
    :width: 100%

@@ -230,3 +230,45 @@ covers the address pins that lost their margin.
 
 The pending rows of routing and electrical came out. The partition is
 recorded again with ``--record`` once it passes.
+
+Last pass of the skew stage (commits 7f9fa4f and 093dd65)
+--------------------------------------------------------
+
+A miss smaller than half a buffer's delay gets no buffer in the stage's two
+passes, and the hold room of the state macro's write clock (10.1 ps after the
+5 ps margin) was less than one buffer's 20 ps at SS. A last pass asks 15 ps
+past each miss left, adds at most one buffer at each pin and leaves hold to
+hold repair. With 200 pins allowed it still refused the write clock (19.4 ps
+of room), because ``lag_capture_clocks`` counts a macro's input pins twice
+where the pin it delays is the macro's own clock pin; with 400 it took it::
+
+   sub-bank 3 low data macro clock gate   146.0 -> 176.5 ps, 1 buffer
+   sub-bank 3 state macro write clock     258.6 -> 278.7 ps, 1 buffer
+
+The stage's own figure after that pass: no setup miss; hold at FF -19.7 ps
+before its repair (17 hold buffers). 40 cells added, 6 resized, 25 swapped in
+place, 82 nets routed around the kept wires: the first start stopped again on
+``spare_0_1/D`` after one pass, and the second ended without a fault after 7
+passes in 18 minutes (peak 18.7 GB)::
+
+   1,121  126  90  23  16  16  0
+
+Extracted at the finish stage: no setup miss at either corner, hold +22.4 ps
+at SS and +5.3 ps at FF, no slew or capacitance miss, flop clock spread 47.2
+ps at SS. The floorplan check passes (12 of 12, chains of 588 and 589 flops)
+and the SLVT share is 30.6% of 31,221 cells (limit 32%).
+
+With the pending rows of the partition's slack and record removed,
+``signoff run signoff/spm_partition.toml -j 8 --record`` on this database
+(the make target's prerequisites built by ``make signoff-partition``, whose
+own run was stopped for the rows; the floorplan and threshold checks run
+apart as above)::
+
+   figures: ... cell_area_um2=4543.3 wire_length_um=4.4874e+05
+   power_mw=65.018 period_ns=0.943 setup_slack_ns=0.002151
+   hold_slack_ns=0.005298 timed_endpoints=23360 exceptions=8
+   excepted_endpoints=358 max_delays_ns=0.943
+   SIGNOFF PASS spm_partition: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+The figures are in ``runs/signoff.csv``, written by that run.

@@ -85,5 +85,6 @@ p27_partition_repair_by_sizing_and_useful_skew,spm_partition,func repair round w
 p27_partition_repair_by_sizing_and_useful_skew,spm_partition,shift repair round (1 hold cell; 2 nets routed around the kept wires in 5 passes),,,,,0,33469.9,
 p27_partition_repair_by_sizing_and_useful_skew,spm_partition,fix round (41 cells resized; 125 nets routed around the kept wires in 9 passes) extracted at finish,-42.6,-303.9,5.3,,0,33469.9,
 p27_partition_repair_by_sizing_and_useful_skew,spm_partition,skew stage (later clocks; SLVT swaps; slew splits; 61 nets routed around the kept wires in 7 passes after a restart) extracted at finish,-0.9,-2.4,5.3,,0,33469.9,
+p27_partition_repair_by_sizing_and_useful_skew,spm_partition,skew stage with its last pass (82 nets routed around the kept wires in 7 passes after a restart) extracted at finish; SIGNOFF PASS,2.2,0.0,5.3,,0,33469.9,
 t41_top_tree_and_global_route_on_p27_views,spm_top,tree with shift-mode hold repair on the hand-off views of run p27's fixed partition,-0.5,-0.9,8.8,,,397027.6,
 t41_top_tree_and_global_route_on_p27_views,spm_top,global route after repair on the same views,-0.9,-0.9,8.4,0,,397027.6,

@@ -29,7 +29,7 @@ placement pictures are in `doc/results.rst`.
 
 | Target | Limit | Measured | Run | ECO revision |
 |---|---|---|---|---|
-| Partition setup at sign-off | setup 0 | -0.9 ps (4 endpoints) after the repair rounds and the skew stage; the fixed route before that stage -42.6 ps (21) | p27 | not run |
+| Partition setup at sign-off | setup 0 | met at every endpoint in both modes and corners after the repair rounds and the skew stage (SIGNOFF PASS); the fixed route before that stage -42.6 ps (21 endpoints) | p27 | not run |
 | Partition hold at sign-off | hold 0 | +5.3 ps at FF | p27 | not run |
 | Top setup at sign-off | setup 0 | -120.1 ps (34 endpoints), extracted after one router pass (54,657 faults left); -0.9 ps (1 endpoint) at global route on run p27's partition views | t26, t27; t41 | not run |
 | Top hold at sign-off | hold 0 | -221.7 ps at SS and -321.1 ps at FF on the same route; +30.0 ps at SS and +8.4 ps at FF at global route on run p27's partition views | t26, t27; t41 | not run |
@@ -38,7 +38,7 @@ placement pictures are in `doc/results.rst`.
 | Insertion delay | 595 ps from the corner pin, 350 ps in a partition | flat timing of both routed levels: 660.4 ps to the latest flop at SS (missed), 503.7 ps at FF, partition pins at 387 to 397 ps and flops up to 264 ps behind them; 571.7 ps at SS at the top's tree stage (estimate, partition pins at 331 ps) | t28; t33 | not run |
 | Skew | 100 ps block-wide, 80 ps in a partition | flat timing: block-wide 89.4 ps at SS and 81.5 ps at FF, 61.9 and 55.0 ps in each partition | t28 | not run |
 | Static IR drop | 1.0% partition, 2.0% top | partition passes; top not measured on the current grid | p12, p19 | not run |
-| SLVT share | at most 32% | routed: partition 26.4%, top 17.6% | p12, t26 | not run |
+| SLVT share | at most 32% | routed: partition 30.6%, top 17.6% | p27, t26 | not run |
 | Partition utilization | 50% | 49.9% at the floorplan, 50.5% placed | p09 | not run |
 | Partition outline | aspect about 1:1.6 | 229.986 x 145.530 um (1:1.58) | p09 | not run |
 | Top outline | two rows of four, channels at most 12 um | 963.360 x 412.128 um, channels 7.2 um and ends 10.8 um, spine 110 um | t29, t36 | not run |
@@ -57,7 +57,7 @@ placement pictures are in `doc/results.rst`.
 The figures run by run are in `doc/results.rst` (*Results by run*).
 The table's figures come from the runs named, made between commits 0553d20
 and 9ee0afd, runs p26 and t40 and the function checks at commit 3e1ba12, and runs p27 and t41 at
-commits bc57b90 to c5245c8. Timing figures rest on the
+commits bc57b90 to 093dd65. Timing figures rest on the
 macros' typical-only timing views with a 10% derate. Those of placement, the
 tree and global route also rest on wire estimates, and the others come from
 extracted wires of the routed levels.
@@ -70,10 +70,20 @@ extracted wires of the routed levels.
   models.
 - The partition's RTL in its second revision, frozen at commit 56cc1aa
   (specification, *RTL freeze*).
-- The partition's route after the repair rounds and the skew stage (run p27)
-  passes sign-off's routing, drc, lvs, clocks, IR drop and electrical checks:
-  no router fault, no slew or capacitance miss, flop clocks within their slew
-  and skew limits.
+- The partition is signed off: `make signoff-partition` ends in SIGNOFF PASS
+  on run p27's database, with its figures recorded in `runs/signoff.csv`.
+  The repair rounds after the route size slew drivers up before repair_design
+  buffers what is left, repair setup by sizing and threshold swaps alone, and
+  give failing captures later clocks where their launches and hold leave room
+  (`flow/useful_skew.tcl`). A last stage after the fix round
+  (`flow/route_skew.tcl`) takes later clocks, threshold swaps to SLVT, slew
+  sizing and load splits judged on the fixed route's extraction alone, and
+  routes only the touched nets around the kept wires. The result has no
+  router fault, no setup, hold, slew or capacitance miss (hold +5.3 ps at FF),
+  a flop clock spread of 47.2 ps and 30.6% SLVT. The later clocks move four
+  data macros' clocks and sub-bank 3's state macro write clock off the lead
+  that the tree gives them (architecture, clock plan); hold repair covers the
+  pins that lost their margin.
 - The top's RTL in its third revision with the return merge (*Return merge*),
   proven equivalent at the hub response register by k-induction. Each half's
   return data enters the hub as one bus, and 41% fewer nets cross the hub's
@@ -120,8 +130,9 @@ extracted wires of the routed levels.
 
 ### Open
 
-- Neither level is signed off, and no hand-off view of a signed-off level
-  exists. Each miss stands in `signoff/pending` with its figure.
+- The top is not signed off. Each of its misses stands in `signoff/pending`
+  with its figure. The partition is signed off (run p27), and its hand-off
+  views are written from that database by `make final-views-partition`.
 - Cell count. The block holds 261,647 cells as placed against about 183,000,
   43% over, and the top alone 45,119 against about 15,000. The hub request
   buffers take 12,592 cells, and the spine's repeaters and hold buffers double
@@ -131,22 +142,6 @@ extracted wires of the routed levels.
   the interface gives (*Resets*). In `test_mode` it checks edge 2.
 - Top IR drop. No drop has been measured on the top's current grid. It is
   measured by the top's sign-off on a route of this grid without supply shorts.
-- Partition sign-off. The repair rounds after the route size slew drivers
-  up before repair_design buffers what is left, repair setup by sizing and
-  threshold swaps alone, and give failing captures later clocks where their
-  launches and hold leave room (`flow/useful_skew.tcl`). A last stage after
-  the fix round (`flow/route_skew.tcl`) takes later clocks, threshold swaps to
-  SLVT and load splits judged on the fixed route's extraction alone, and
-  routes only the touched nets around the kept wires. Run p27, on run p26's
-  base route: the fixed route, signed off, passes 25 checks, routing, drc,
-  lvs, clocks, IR drop and equivalence among them, and misses setup by 42.6
-  ps at 21 endpoints and slew at 68 pins. The last stage
-  then takes setup to -0.9 ps at 4 endpoints (sub-bank 3's state macro write
-  data from its own read data, whose write clock has no hold room left for
-  one more buffer) with no slew miss, hold +5.3 ps at FF and 0 router faults.
-  Signed off again, it passes 25 checks; setup and the record's figures stay
-  open, and routing and electrical failed only on their pending rows, which
-  came out.
 - Repair estimates. A repair round judges the nets that it changes on their
   placement estimates until the next extraction. In run p27's fix round that
   read sub-bank 3's write paths as met, and extraction after its route found
