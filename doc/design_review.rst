@@ -472,9 +472,10 @@ and U2 were found by reasoning over the third revision.
        after it runs again. If that falls where the core side loads the hold
        registers at the end of its wait, one copy can mix old and new
        register values.
-     - Open. The interface allows ``ring_clk`` to stop while ``ring_rst_n``
-       is high.
-     - Not covered. No bench run stops ``ring_clk``.
+     - The interface limits the stop: ``ring_clk`` may be stopped while
+       ``ring_rst_n`` is high, except from a fall of ``rst_n`` until
+       ``X_req_ready`` is 1 again after it (*Clocks and resets*).
+     - Text. The limit binds the requester; no bench run stops ``ring_clk``.
 
 The scan shift simulation ran through every chain of both levels of the first
 revision, so R10 is covered but for its shift-mode timing. The partition's

@@ -32,8 +32,9 @@ synchronizer in its own clock domain, and the ports follow at the edges given
 under *Resets*. In scan shift both clocks run at 100 MHz and ``test_mode``
 routes the raw resets to the flops.
 
-``ring_clk`` may be stopped while ``ring_rst_n`` is high. The access ports do
-not need it, and the register copies catch up when it runs again.
+``ring_clk`` may be stopped while ``ring_rst_n`` is high, except from a fall of
+``rst_n`` until ``X_req_ready`` is 1 again after it. The access ports do not
+need it, and the register copies catch up when it runs again.
 
 Access ports
 ============
@@ -337,9 +338,11 @@ means issued later on the same port. Three cases break it:
 A port caught in such a cycle stays blocked until a clear walk or a core
 reset frees the lines.
 
-A requester keeps the condition if it starts each operation that holds lines
-from an idle port (``X_idle`` at 1), takes the lines in one global order, and
-waits for ``X_idle`` after each acquire before it sends the next request.
+A requester keeps the condition if each port carries one operation at a
+time, and each operation that holds lines starts at ``X_idle`` 1, takes every
+line that it accesses once, with a write acquire where it writes the line, in
+one global order, and waits for ``X_idle`` after each acquire before it sends
+the next request.
 
 Addressing
 ==========
