@@ -128,7 +128,8 @@ $(PARTITION_DIR)/final_views/spm_partition.lef: $(PARTITION_DIR)/final_views.has
 	$(call run_stage,spm_partition,flow/views.tcl,final_views,VIEWS_SOURCE=final)
 	$(call run_stage,spm_partition,flow/views.tcl,final_views_tt,VIEWS_SOURCE=final LIB_CORNER=TT)
 	$(call run_stage,spm_partition,flow/views.tcl,final_views_ff,VIEWS_SOURCE=final LIB_CORNER=FF)
-$(PARTITION_DIR)/final_views/spm_partition_ss_clock.txt: $(PARTITION_DIR)/final_views/spm_partition.lef
+HANDOFF_VIEW_LIBS = $(foreach corner,ss tt ff,$(PARTITION_DIR)/final_views/spm_partition_$(corner).lib)
+$(PARTITION_DIR)/final_views/spm_partition_ss_clock.txt $(HANDOFF_VIEW_LIBS): $(PARTITION_DIR)/final_views/spm_partition.lef
 	@test -s $@ || (echo "$@ was not written with the views"; exit 1)
 
 # partition stages after placement
@@ -319,7 +320,8 @@ cts-top: $(TOP_DIR)/6_cts.odb
 
 $(TOP_DIR)/cts.hash: $(TOP_DIR)/placed.odb flow/setup.tcl flow/timing_figures.tcl flow/cts_top.tcl constraints/spm_top.func.sdc \
                      flow/trunk_rc.tcl flow/cts_shift.tcl constraints/spm_top.shift.sdc $(SHARED_CONSTRAINTS) \
-                     $(PARTITION_DIR)/final_views/spm_partition.lef $(PARTITION_DIR)/final_views/spm_partition_ss_clock.txt FORCE
+                     $(PARTITION_DIR)/final_views/spm_partition.lef $(PARTITION_DIR)/final_views/spm_partition_ss_clock.txt \
+                     $(HANDOFF_VIEW_LIBS) FORCE
 	$(call write_stamp)
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/cts.hash
 	@mkdir -p $(TOP_DIR)/logs
@@ -334,8 +336,9 @@ $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/cts.hash
 	  || (grep -v 'STA-1111\|STA-1140\|STA-1212' $(TOP_DIR)/logs/cts_shift.log | tail -5; exit 1)
 
 # top stages after the tree, at both corners and pinned like the partition's
+# The partition's timing views are inputs too: the stages repair timing on them.
 TOP_ROUTE_INPUTS = flow/setup.tcl flow/timing_figures.tcl constraints/spm_top.func.sdc $(SHARED_CONSTRAINTS) \
-                   $(PARTITION_DIR)/final_views/spm_partition.lef
+                   $(PARTITION_DIR)/final_views/spm_partition.lef $(HANDOFF_VIEW_LIBS)
 TOP_LEFS = $(PARTITION_LEFS) $(PARTITION_DIR)/final_views/spm_partition.lef
 
 # $(1) stage script
