@@ -69,10 +69,10 @@ reason = "chain 0 of each partition ends on its ring node's ring_clk flops and l
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.write_request"]
+from = ["ring_in_ready"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the top's chain 7 ends on the ring node's ring_clk flop write_request and leaves through scan_out[7]; scan_out carries nothing in functional operation (scan_en = 0), and in shift mode the tester drives clk and ring_clk from one source"
+reason = "the top's chain 7 ends on the ring_clk flop of ring_in_ready, as the scan stitch orders it by location, and leaves through scan_out[7]; scan_out carries nothing in functional operation (scan_en = 0), and in shift mode the tester drives clk and ring_clk from one source"
 
 [[crossing]]
 scheme = "reset"
