@@ -111,7 +111,7 @@ $(PARTITION_DIR)/reports/place_figures.txt: $(PARTITION_DIR)/report.hash
 	LEVEL_DIR=$(PARTITION_DIR) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl \
 	  > $(PARTITION_DIR)/logs/image.log 2>&1 || (tail -5 $(PARTITION_DIR)/logs/image.log; exit 1)
 
-$(PARTITION_DIR)/views.hash: $(PARTITION_DIR)/placed.odb flow/setup.tcl flow/views.tcl constraints/spm_partition.func.sdc $(SHARED_CONSTRAINTS) FORCE
+$(PARTITION_DIR)/views.hash: $(PARTITION_DIR)/placed.odb flow/setup.tcl flow/views.tcl flow/macro_edges.tcl constraints/spm_partition.func.sdc $(SHARED_CONSTRAINTS) FORCE
 	$(call write_stamp)
 $(PARTITION_DIR)/views/spm_partition.lef: $(PARTITION_DIR)/views.hash
 	$(call run_stage,spm_partition,flow/views.tcl,views)

@@ -33,6 +33,13 @@ if { $source eq "final" } {
   open_stage $level_dir/placed.odb
   set_routing_layers -signal M2-M5 -clock M4-M5
   estimate_parasitics -placement
+  # The global route stage cuts supply straps away beside the memories' pin edges, together with the block
+  # pins on them (flow/macro_edges.tcl). The planning views take the same cuts, here on the copy in memory,
+  # so that the top builds its grid on the supply pins of the routed partition: a top grid made on the
+  # uncut pins dropped vias onto the routed partition's own wires (run t42: a short between VDD and VSS
+  # through partitions 0 and 1).
+  source $flow_dir/macro_edges.tcl
+  block_macro_pin_edges [ord::get_db_block]
 }
 
 # one corner a session
