@@ -15,8 +15,8 @@ Results by run
 
 Every row names the run that made its figures. They come from the runs
 named, made between commit 0553d20 and commit 436ee69, which records run
-p24, runs p26 and t40, made at commits 3e1ba12 to 173c2e2, and runs p27 and t41, made at commits
-bc57b90 to 093dd65. Timing figures rest on the macros'
+p24, runs p26 and t40, made at commits 3e1ba12 to 173c2e2, runs p27 and t41, made at commits
+bc57b90 to 093dd65, and run t42, made at commits 72972fb to ae03688. Timing figures rest on the macros'
 typical-only timing views with a 10% derate and are estimates. Those of
 placement, the tree and global route also rest on wire estimates, and only the
 rows that name extraction or flat timing on routed levels come from extracted
@@ -269,6 +269,27 @@ wires.
        FF, shift-mode hold +29.4 and +10.0 ps; global route after repair: setup
        -0.9 ps (1), hold +30.0 and +8.4 ps, no overflow
      - t41
+   * - Top tree, global route and detailed route on the signed-off
+       partition's hand-off views
+     - setup 0, hold 0, no overflow, no router fault
+     - tree as in run t41; global route after repair: setup +16.9 ps, hold
+       +30.0 ps at SS and +8.1 ps at FF, no overflow; detailed route: 0 faults
+       after ten passes (19,363 after the first), 52 minutes at 14 threads
+     - t42
+   * - Top extracted (finish stage, scan enable free)
+     - setup 0, hold 0
+     - setup -40.4 ps at SS (13 endpoints, the return merge into the matrix 0
+       hub); hold +24.1 ps at SS and -27.2 ps at FF (308 endpoints); flop clock
+       mean 605.6 ps at SS and 447.6 ps at FF, 48 and 62 ps later than at
+       global route
+     - t42
+   * - Top whole sign-off
+     - SIGNOFF PASS
+     - fails on macros (the partition's supply pins), lvs (1 short), slack
+       (setup -40.4 ps, hold -24.3 ps at FF), electrical (slew at 98 pins at
+       SS) and ir (3.22% and 3.01%); routing, clocks, grid, power and the
+       function checks pass
+     - t42
    * - Throughput
      - at least 4,000 lines per 1,000 cycles
      - 4,000
@@ -320,8 +341,8 @@ wires.
      - t29
    * - SLVT share
      - at most 32%
-     - routed: partition 26.4%, top 17.6%
-     - p12, t26
+     - routed: partition 30.6%, top 25.8%
+     - p27, t42
    * - Mutants
      - 26 of 30, 14 of 20 in control
      - partition 30 and 17, top 29 and 20
@@ -346,8 +367,9 @@ wires.
      - t28, t29
    * - Static IR drop
      - 1.0% partition, 2.0% top
-     - partition passes; top not measured on the current grid
-     - p12
+     - partition passes; top 3.22% on VDD and 3.01% on VSS (missed), worst
+       at the die's ends where the strap stacks are removed
+     - p12, t42
 
 Layout pictures
 ===============

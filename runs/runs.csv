@@ -88,3 +88,6 @@ p27_partition_repair_by_sizing_and_useful_skew,spm_partition,skew stage (later c
 p27_partition_repair_by_sizing_and_useful_skew,spm_partition,skew stage with its last pass (82 nets routed around the kept wires in 7 passes after a restart) extracted at finish; SIGNOFF PASS,2.2,0.0,5.3,,0,33469.9,
 t41_top_tree_and_global_route_on_p27_views,spm_top,tree with shift-mode hold repair on the hand-off views of run p27's fixed partition,-0.5,-0.9,8.8,,,397027.6,
 t41_top_tree_and_global_route_on_p27_views,spm_top,global route after repair on the same views,-0.9,-0.9,8.4,0,,397027.6,
+t42_top_route_and_signoff_on_p27_handoff,spm_top,global route after repair on the signed-off partition's hand-off views,16.9,0.0,8.1,0,,397027.6,
+t42_top_route_and_signoff_on_p27_handoff,spm_top,detailed route (ten passes),,,,,0,397027.6,
+t42_top_route_and_signoff_on_p27_handoff,spm_top,extracted at finish (scan enable free),-40.4,-146.9,-27.2,,0,397027.6,

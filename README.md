@@ -18,11 +18,10 @@ return buffers and a ring node.
 
 <img src="doc/images/top_routed.png" width="640" alt="Routed top">
 
-The picture is the whole top of run t34 after three passes of the detailed
-router, drawn with its signal wires by `flow/image.tcl`: eight partitions in
-two rows of four, and the 110 um spine between them with its buses. The
-route still has 2,611 faults, 60% of them at the spine's west end and 23% at
-the hub. The window of run t26's spine, the partition's picture and the
+The picture is the whole routed top of run t42, drawn with its signal wires
+by `flow/image.tcl`: eight partitions in two rows of four, and the 110 um
+spine between them with its buses. Its detailed route ended with no fault
+after ten passes; the top is not signed off (see *Open*). The window of run t26's spine, the partition's picture and the
 placement pictures are in `doc/results.rst`.
 
 ## Targets and results
@@ -31,14 +30,14 @@ placement pictures are in `doc/results.rst`.
 |---|---|---|---|---|
 | Partition setup at sign-off | setup 0 | met at every endpoint in both modes and corners after the repair rounds and the skew stage (SIGNOFF PASS); the fixed route before that stage -42.6 ps (21 endpoints) | p27 | not run |
 | Partition hold at sign-off | hold 0 | +5.3 ps at FF | p27 | not run |
-| Top setup at sign-off | setup 0 | -120.1 ps (34 endpoints), extracted after one router pass (54,657 faults left); -0.9 ps (1 endpoint) at global route on run p27's partition views | t26, t27; t41 | not run |
-| Top hold at sign-off | hold 0 | -221.7 ps at SS and -321.1 ps at FF on the same route; +30.0 ps at SS and +8.4 ps at FF at global route on run p27's partition views | t26, t27; t41 | not run |
+| Top setup at sign-off | setup 0 | -40.4 ps at SS (13 endpoints, the return merge into the matrix 0 hub) on the routed top with no router fault, on the signed-off partition's views; +16.9 ps at its global route | t42 | not run |
+| Top hold at sign-off | hold 0 | -24.3 ps at FF (250 endpoints, led by `scan_in` into the partitions) and -1.3 ps at TT on the same route; +30.0 ps at SS and +8.1 ps at FF at its global route | t42 | not run |
 | Partition router faults | no router fault | 0 faults after the repair rounds and the skew stage, sign-off's routing, drc and lvs pass on the fixed route; the base route 0 after 35 passes, its func round's route of every net 0 after 17, the shift, fix and skew stages' routes of their touched nets 0 after 5, 9 and 7 | p26, p27 | 7 after six passes, 2 of them the base route's, stopped (e01) |
-| Top router faults | no router fault | 2,611 after three passes (24,440 after the first); trials with the spine's ends re-planned, on stand-in partition views: 22,768 after the first, 21,043 with the rows moved apart from the ends, 21,546 with the strap stacks removed where the engine pins enter (967 west of x = 12 um against 954), 21,289 with hold repair on the delay cells (491 there; setup -144.4 ps at global route, off main) | t34, t33, t35, t36, t38, t39 | not run |
+| Top router faults | no router fault | 0 after ten passes (19,363 after the first), 52 minutes at 14 threads; sign-off's routing passes | t42 | not run |
 | Insertion delay | 595 ps from the corner pin, 350 ps in a partition | flat timing of both routed levels: 660.4 ps to the latest flop at SS (missed), 503.7 ps at FF, partition pins at 387 to 397 ps and flops up to 264 ps behind them; 571.7 ps at SS at the top's tree stage (estimate, partition pins at 331 ps) | t28; t33 | not run |
 | Skew | 100 ps block-wide, 80 ps in a partition | flat timing: block-wide 89.4 ps at SS and 81.5 ps at FF, 61.9 and 55.0 ps in each partition | t28 | not run |
-| Static IR drop | 1.0% partition, 2.0% top | partition passes; top not measured on the current grid | p12, p19 | not run |
-| SLVT share | at most 32% | routed: partition 30.6%, top 17.6% | p27, t26 | not run |
+| Static IR drop | 1.0% partition, 2.0% top | partition passes; top 3.22% on VDD and 3.01% on VSS (missed), worst in the strips at the die's ends where the strap stacks are removed, 2.02% and 2.27% between them | p12, p19; t42 | not run |
+| SLVT share | at most 32% | routed: partition 30.6%, top 25.8% | p27, t42 | not run |
 | Partition utilization | 50% | 49.9% at the floorplan, 50.5% placed | p09 | not run |
 | Partition outline | aspect about 1:1.6 | 229.986 x 145.530 um (1:1.58) | p09 | not run |
 | Top outline | two rows of four, channels at most 12 um | 963.360 x 412.128 um, channels 7.2 um and ends 10.8 um, spine 110 um | t29, t36 | not run |
@@ -56,8 +55,8 @@ placement pictures are in `doc/results.rst`.
 
 The figures run by run are in `doc/results.rst` (*Results by run*).
 The table's figures come from the runs named, made between commits 0553d20
-and 9ee0afd, runs p26 and t40 and the function checks at commit 3e1ba12, and runs p27 and t41 at
-commits bc57b90 to 093dd65. Timing figures rest on the
+and 9ee0afd, runs p26 and t40 and the function checks at commit 3e1ba12, runs p27 and t41 at
+commits bc57b90 to 093dd65, and run t42 at commits 72972fb to ae03688. Timing figures rest on the
 macros' typical-only timing views with a 10% derate. Those of placement, the
 tree and global route also rest on wire estimates, and the others come from
 extracted wires of the routed levels.
@@ -140,8 +139,11 @@ extracted wires of the routed levels.
 - Ring reset release. Outside `test_mode` the bench accepts `ring_in_ready`
   back within 16 edges of a ring reset's release, looser than the edge that
   the interface gives (*Resets*). In `test_mode` it checks edge 2.
-- Top IR drop. No drop has been measured on the top's current grid. It is
-  measured by the top's sign-off on a route of this grid without supply shorts.
+- Top IR drop. The routed top drops 3.22% on VDD and 3.01% on VSS against
+  2% (run t42). The worst lies in the strips at the die's ends where
+  `flow/pdn_top.tcl` removes the strap stacks over the engine pins, whose
+  rails are fed from 13.2 um away; between them the drop is 2.02% and 2.27%,
+  over the limit too.
 - Repair estimates. A repair round judges the nets that it changes on their
   placement estimates until the next extraction. In run p27's fix round that
   read sub-bank 3's write paths as met, and extraction after its route found
@@ -175,23 +177,26 @@ extracted wires of the routed levels.
   the 3.3 um beside the end partitions, where half of the east end's first
   pass faults lay (run t35). With the rows 7.2 um apart and 10.8 um from the
   ends, the trial's first pass found 12 there and 21,043 in all (run t36).
-- Top route. The router's first pass on run p19's routed partition views,
-  with the spine layer plan, left 24,440 faults, 31% fewer than run t31's,
-  with the most shorts now on M6 (run t33). Run t31's first pass left 31,551
-  faults by the router's count, too many for a route within four hours.
-- Top layout of the current RTL. The top with the mended reset stage is
-  synthesized, placed and globally routed on the partition's planning views
-  (run t40, placement +1.8 ps, global route without repair -64.9 ps, no
-  overflow), and its early sign-off passes. On the hand-off views of run
-  p27's fixed partition, which is not signed off, the top's tree stage reads
-  setup -0.5 ps at 2 endpoints and hold +27.1 ps at SS and +8.8 ps at FF,
-  shift-mode hold +29.4 and +10.0 ps, and its global route -0.9 ps at one
-  endpoint after repair, hold +30.0 and +8.4 ps, no overflow (run t41). Its
-  detailed route and whole sign-off have not run. The routed top of runs t26
-  to t34 holds the reset stage before the mend.
-- Top timing. On run p19's routed partition views the top's tree and global
-  route meet setup and hold without overflow, with the latest flop at 571.7
-  ps by estimate (run t33).
+- Top layout of the current RTL. The top with the mended reset stage went
+  through tree, global route, detailed route, finish and GDS on the signed-off
+  partition's hand-off views (run t42). Its route ended with no fault after
+  ten passes, and sign-off's routing, clocks, grid, power and the function
+  checks pass. Its whole sign-off fails on macros, lvs, slack, electrical and
+  ir; each stands in `signoff/pending` with its figure.
+- Top grid on the partition's supply pins. The top's grid was made on the
+  partition's planning LEF, whose M5 supply straps were whole where the
+  partition's global route stage cuts them beside the memories' pin edges.
+  Its vias there land on the routed partition's own wires: sign-off's macros
+  item finds the LEF changed, and lvs one short between VDD and VSS through
+  partitions 0 and 1 (run t42). The planning views now take the same cuts,
+  and their LEF equals the hand-off LEF; the top has not been placed again on
+  them.
+- Top timing on extraction. The extracted clock reaches the flops 48 ps
+  later at SS and 62 ps later at FF than the global route estimated, and the
+  top has no repair stage on its extraction. Inputs then miss hold at FF by
+  up to 24.3 ps (250 endpoints), and the return merge's selects into the
+  matrix 0 hub miss slew (98 pins at SS, worst 366 ps) and setup (-40.4 ps,
+  13 endpoints) on their routed wires (run t42).
 - Insertion delay. Flat timing of the routed levels meets both skew limits
   and misses insertion, 660.4 ps against 595 (run t28). The floors of each
   part and a plan for 595 ps are derived in the timing budgets, not yet
