@@ -16,7 +16,7 @@ Results by run
 Every row names the run that made its figures. They come from the runs
 named, made between commit 0553d20 and commit 436ee69, which records run
 p24, runs p26 and t40, made at commits 3e1ba12 to 173c2e2, runs p27 and t41, made at commits
-bc57b90 to 093dd65, and run t42, made at commits 72972fb to ae03688. Timing figures rest on the macros'
+bc57b90 to 093dd65, and runs t42 and t43, made at commits 72972fb to 1298917. Timing figures rest on the macros'
 typical-only timing views with a 10% derate and are estimates. Those of
 placement, the tree and global route also rest on wire estimates, and only the
 rows that name extraction or flat timing on routed levels come from extracted
@@ -290,6 +290,11 @@ wires.
        SS) and ir (3.22% and 3.01%); routing, clocks, grid, power and the
        function checks pass
      - t42
+   * - Top placed again on the mended planning views, tree and global route
+     - setup 0, hold 0, no overflow
+     - placement +1.8 ps; tree and global route as in run t42 (+16.9 ps,
+       hold +30.0 ps at SS and +8.1 ps at FF, no overflow)
+     - t43
    * - Throughput
      - at least 4,000 lines per 1,000 cycles
      - 4,000

@@ -91,3 +91,5 @@ t41_top_tree_and_global_route_on_p27_views,spm_top,global route after repair on 
 t42_top_route_and_signoff_on_p27_handoff,spm_top,global route after repair on the signed-off partition's hand-off views,16.9,0.0,8.1,0,,397027.6,
 t42_top_route_and_signoff_on_p27_handoff,spm_top,detailed route (ten passes),,,,,0,397027.6,
 t42_top_route_and_signoff_on_p27_handoff,spm_top,extracted at finish (scan enable free),-40.4,-146.9,-27.2,,0,397027.6,
+t43_top_on_mended_planning_views,spm_top,placement on the mended planning views,1.8,0.0,,0,,397027.6,
+t43_top_on_mended_planning_views,spm_top,global route after repair on the signed-off partition's hand-off views,16.9,0.0,8.1,0,,397027.6,

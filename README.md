@@ -189,8 +189,9 @@ extracted wires of the routed levels.
   Its vias there land on the routed partition's own wires: sign-off's macros
   item finds the LEF changed, and lvs one short between VDD and VSS through
   partitions 0 and 1 (run t42). The planning views now take the same cuts,
-  and their LEF equals the hand-off LEF; the top has not been placed again on
-  them.
+  and their LEF equals the hand-off LEF. The top placed again on them reaches
+  global route with run t42's figures (run t43); it has not been routed or
+  signed off.
 - Top timing on extraction. The extracted clock reaches the flops 48 ps
   later at SS and 62 ps later at FF than the global route estimated, and the
   top has no repair stage on its extraction. Inputs then miss hold at FF by
